@@ -1,0 +1,682 @@
+Specification
+=============
+
+The snoop ring connects eight agents (cores or cache slices) through eight
+stops. It has two rails, and bit 0 of the line address selects the rail. On
+each rail snoop requests travel clockwise and partial responses
+counterclockwise. A request visits every other stop once, where that stop's
+agent snoops it. Its partial response gathers the answers on the way back, and
+the originating stop turns it into a combined response for its agent. The
+block is built in ASAP7 for a 1.0 GHz clock at the SS corner (0.63 V, 100 C).
+
+Port and register layouts, credits and the rules that agents must follow are
+in the interface note. This document describes how the block meets them and
+how it is built.
+
+Levels
+------
+
+We build the ring at two levels. The stop is hardened once and placed eight
+times.
+
+============== ======== ====== ================================================
+Level          Supply   Copies Contents
+============== ======== ====== ================================================
+``ring_stop``  VDD_RING 8      both rails of one stop: insertion and bypass,
+                               snoop delivery, in-flight table, response
+                               merge, check bits
+``snoop_ring`` VDD      1      agent-port registers, isolation clamps, APB
+                               register block, power sequencer, configuration
+                               shadows, reset pipeline, clock root
+============== ======== ====== ================================================
+
+The stop is planned at 24,000 cells and the top at 15,000 cells of its own.
+``IFT_DEPTH``, the number of in-flight entries per rail, sets the size of the
+stop. It must be a multiple of 8 (see Request rail). We build it at 40, and
+48 also works. Values below 40 lose throughput (see Sizes and margins).
+
+Targets
+-------
+
+=============================== ===============================================
+Target                          Value
+=============================== ===============================================
+clock                           1.0 GHz at SS, 0.63 V, 100 C
+sustained throughput            at least 2000 snoops and 2000 combined
+                                responses per 1000 cycles, every stop
+                                injecting on both rails, agents started at
+                                different times
+uncontended latency             at most 30 cycles from the request taken to the
+                                combined response at the output (28 by design)
+agent port budget               450 ps input and output delay
+APB port budget                 4 ns input and output delay
+stop utilization                62% at an aspect ratio of 2:1
+plain channels                  at most 10 um wide
+SLVT share                      at most 35% of cells at each level
+static IR drop                  at most 3% on each supply at 1.25 times the
+                                peak workload
+routing layers                  stop M1 to M6, top M1 to M7, M8 and M9 for
+                                both supplies
+=============================== ===============================================
+
+The benches print ``FIGURE snoops_per_kcycle`` and ``FIGURE
+cresps_per_kcycle`` from the sustained workload and ``FIGURE
+uncontended_latency_cycles`` from the latency run.
+
+Messages
+--------
+
+A request has 112 bits. The agent supplies 101 of them (attributes, line
+address, command, class and tag). The inserting stop adds its stop number as
+the originator and 8 SECDED check bits over the other 104. A partial response
+has 40 bits, with the tag and originator of its request, a 22-bit summary of
+the answers so far, and 7 check bits over the 33 payload bits. Beside each
+message a slot carries three control bits (valid, reserve and their parity),
+and beside each request slot runs a 14-bit outcome side band. Bit layouts and
+the check code are given in the interface note, section Messages.
+
+Slot numbers are not carried. All stops leave reset in the same cycle and
+count slots with a free-running counter, mod 8 on the request rail and mod 16
+on the partial-response rail.
+
+Request rail
+------------
+
+Each stop has one slot register per rail, so a rail has eight slots. Slot
+*s* is the home slot of stop *s*. After reset stop *s* holds slot *s*, empty,
+and the slots move on by one stop each cycle.
+
+- **Forwarding.** A stop forwards an arriving request one cycle after it
+  arrives. Forwarding and removal use the raw valid and originator bits, so a
+  hop never waits for the corrector.
+- **Insertion.** A stop inserts the head of its injection queue (four entries
+  per rail) into a passing slot that is empty and not reserved for another
+  stop. When the queue is empty, a request from the agent-port register goes
+  straight to the insertion mux.
+- **Removal.** The last snooper removes the request. It is the stop just
+  before the originator, the one whose stop number plus 1 (mod 8) equals the
+  originator. The freed slot passes on empty, unless the last snooper is the
+  slot's home stop, which may refill it in the same cycle. Under saturation
+  each stop therefore refills its home slot once per lap, and each rail
+  carries one request per cycle.
+- **Reserve.** When the head of a stop's queue has waited 16 cycles for a
+  slot (with fewer than ``N_OUT`` outstanding), the stop sets the reserve bit
+  of its home slot as the slot passes occupied. Once that slot is freed, only
+  its home stop may take it, and that stop clears the bit. The wait for
+  insertion is then bounded.
+- **Outstanding limit.** A stop may have at most ``N_OUT = IFT_DEPTH / 8``
+  requests outstanding per rail. A request counts from its insertion until its
+  combined response has been delivered to the agent and its outcome has been
+  sent. Each stop's table holds at most one entry for each request
+  outstanding on its rail, so it holds at most 8 x ``N_OUT`` = ``IFT_DEPTH``
+  entries and cannot overflow.
+
+Snoop delivery and the in-flight table
+--------------------------------------
+
+Every stop other than the originator gives an arriving request an entry in
+its in-flight table and delivers it to its agent, corrected, with the entry
+number as the handle. The originator gives its request an entry at insertion.
+An entry holds valid, tag, originator, class, the local response, an answered
+flag, the claim kind and the cycle in which the snoop arrived. Lookup is by
+(originator, tag). Each entry is written through a clock gate of its own.
+
+- A stop without a snoop credit delivers nothing and writes retry as its
+  local response. A stop whose delivery is disabled by ``SNOOP_EN`` writes
+  null.
+- The answer must be valid at the block input within ``WINDOW`` = 4 cycles
+  after the snoop was valid at the output. When the window closes without an
+  answer, the stop writes retry, flags a timeout and pulses ``sts_timeout``.
+- The stop takes an answer in the cycle after it reaches the block input and
+  writes it into the entry. One cycle later it returns the answer credit with
+  the qualified claim.
+- An answer after the window, or a second answer to one handle, is discarded.
+  Its credit is still returned, with claim none, so that the agent's count
+  stays right.
+- An entry is freed when its partial response leaves stage 2 of the merge,
+  when the last snooper launches, and at the originator when the combined
+  response is delivered.
+
+Claims and request records
+--------------------------
+
+An agent that has a request outstanding to the snooped line
+answers with a claim and that request's tag. The stop judges the claim by the
+state of that request in the cycle in which the snoop arrived at the stop,
+using the table in the interface note, section Snoops and answers (none,
+crossing within 8 cycles of insertion, win after that).
+
+The lap is counted as 8 cycles, the time a slot takes to come back. Take
+requests A from stop *a* and B from stop *b*, with A reaching *b* after *d*
+hops and B reaching *a* after 8 - *d*. Both stops find a crossing exactly when
+B was inserted less than *d* cycles after A, or less than 8 - *d* cycles
+before it. The two edge cases would need a stop to insert in the cycle in
+which the other request passes it, which the single slot register rules out.
+So the two stops of a pair always judge alike. Outside the window the older
+request's stop sends a win and the newer one's sends none, so again one
+request of the pair wins.
+
+For this judgement a request counts as outstanding from its insertion until
+8 cycles after its combined response left the block, so a claim that comes
+after the combined response is still judged against the request that it
+names. An answer reaches the stop up to 6 cycles after its snoop arrived (1
+for delivery, 4 for the window and 1 for the port register). Each stop
+therefore keeps a record of each request it has inserted (tag, insertion
+cycle and state) until 8 + 6 = 14 cycles after its combined response left.
+At most ``N_OUT`` records belong to outstanding requests. A round trip is
+longer than 14 cycles, so at most ``N_OUT`` more are in their last 14 cycles,
+which gives 2 x ``N_OUT`` records per rail.
+
+An agent may reuse a tag as soon as the older combined response arrives,
+while the older record is still kept. The newer request is then judged
+first, and the older record decides only when the newer one reads none. The
+older record can only read win or none, because a round trip is longer than
+8 cycles, so a wrong choice can at worst retry the snoop.
+
+Resolution and outcomes
+-----------------------
+
+The originating stop grants its request when the combined response holds no
+retry, no win, no error and no crossing bit of a stop numbered below the
+originator. Otherwise the agent receives the combined response with granted
+low and reissues. Of two crossing requests the one with the lower-numbered
+originator wins. Three or more requests that meet on one line can all lose,
+and progress then rests on the reissue wait below. The interface note,
+section Conflicts on one line, slot, entry or credit, lists all such meetings and
+their outcomes.
+
+After resolution the originator sends the outcome (originator, tag, granted)
+once round the request rail in the outcome side band. It places the outcome
+beside the first passing slot whose side band is empty. Every other stop
+registers an arriving outcome and gives it to its agent in the next cycle on
+``ocm_valid`` and ``ocm_data``. The last stop before the originator removes
+it, so the side band reaches the originator empty and can carry its next
+outcome. The side band has a parity bit, and a stop gives no outcome
+with a parity error to its agent.
+
+Agents follow two rules, which the message model checks:
+
+- An agent changes the state of a snooped line only on a granted outcome for
+  that request. An owner therefore keeps its data when the request that
+  snooped it is retried. The qualified claim only tells the agent early
+  whether its request can still win.
+- After a retry an agent waits 16 x *attempt* + 4 x *stop* cycles before it
+  reissues (*attempt* counts from 1, *stop* is its stop number), so that
+  requesters of one line drift apart.
+
+Partial-response rail
+---------------------
+
+Each stop has two registers per rail, so the rail has sixteen slots. Slots
+2\ *s* and 2\ *s* + 1 are the home slots of stop *s*, and the reserve rule of
+the request rail applies, with a launch that has waited 16 cycles in place of
+the queue head.
+
+- **Launch.** The last snooper launches the partial response from its local
+  response, no earlier than 6 cycles after it captured the snoop. Its own
+  answer window has then closed, and those of the stops before it closed
+  earlier. An answer that arrives in the last window cycle sits in the
+  agent-port register during the launch cycle and has not reached the table,
+  so the launch takes it straight from the port register. The launch needs a
+  free slot that is not reserved for another stop.
+- **Merge.** A merging stop takes two cycles. Stage 1 checks and corrects the
+  arriving response and looks up the entry by (originator, tag). Stage 2 folds
+  in the local response, makes new check bits and forwards the response.
+- **Originator.** The originating stop takes its combined response at
+  stage 1. In stage 2 it may launch a waiting partial response of its own (for
+  requests of the next stop) into the slot that it has just freed, unless that
+  slot is reserved for another stop. A partial response then holds 14 of the
+  16 registers of a lap, which leaves the rail an eighth spare.
+- **Combined-response queue.** A combined response waits at the originator in
+  a queue of ``N_OUT`` entries per rail until a combined-response credit is
+  held. Responses leave in the order in which they completed their lap.
+
+Check bits and errors
+---------------------
+
+Check bits are made at insertion and at each launch and merge. Each stop
+checks the arriving request and partial response, the parity of the control
+bits of both kinds of slot and the parity of the outcome side band.
+
+- A single-bit error in a message is corrected in what the stop delivers,
+  stores and merges, and pulses ``sts_ce``. The top counts these per stop in
+  ``CE_COUNT``.
+- An uncorrectable error, a corrected error in the originator or tag, a
+  control parity error and an outcome parity error pulse ``sts_mce``. The top
+  sets the stop's bit in ``MCHK_STATUS`` and raises ``apb_irq`` if enabled.
+- A snooper that finds an uncorrectable request delivers it as it is and
+  sets error in its local response, whatever the agent answers. The request
+  cannot then be granted, and no agent acts on it, since agents change line
+  state only on a granted outcome. A merging stop forwards an
+  uncorrectable partial response with error set. Slots themselves keep moving
+  on their raw control bits.
+- Error injection flips the chosen bits (message or control) of the next
+  request or partial response that the chosen stop sends on the chosen rail,
+  so that each checker can be tested from the ports.
+
+After a machine check the ring's state is not guaranteed. Software recovers it
+with a power cycle through ``PWR_CTRL``, which cancels all outstanding
+requests (see Top level).
+
+Pipeline and latency
+--------------------
+
+Cycle numbers follow the interface note. A block input or output is valid
+during the cycle named. A register event names the cycle at whose end the
+register is loaded. The count below assumes agents that take the full window
+and no contention.
+
+========================================================== =====
+Event                                                      Cycle
+========================================================== =====
+request valid at the block input, with a credit            0
+top agent-port register loaded                             0
+request inserted at the originating stop O                 1
+slot register of stop O + *k* loaded, *k* = 1 to 6         1 + *k*
+last snooper O + 7 captures the snoop                      8
+snoop valid at the block output                            9
+answer valid at the block input, at the latest             13
+partial response launched by O + 7                         14
+six merges of two cycles, leaving stop O + 1               26
+combined response registered at O                          27
+combined response valid at the block output                28
+========================================================== =====
+
+The count rests on four paths that finish in one cycle. The pipeline model
+contains them, and the flow times them as critical paths.
+
+#. Queue flow-through. An empty injection queue passes the request from the
+   port register into the insertion mux (cycle 1).
+#. Delivery through the corrector. The last snooper loads its delivery
+   register from the arriving hop through the corrector (cycle 8).
+#. Launch from the port register. The launch takes the answer straight from
+   the agent-port register (cycle 14).
+#. Combined response through the corrector and the resolution. The output
+   register is loaded from the arriving response through the corrector and
+   the resolution, when the queue is empty and a credit is held (cycle 27).
+
+The requirement is 30 cycles. The two spare cycles may go only to a register
+on the delivery or combined-response output path. A register on each U-turn
+hop would cost up to four cycles (two for the request and two for its partial
+response) and would change the slot counts, so all hops, the U-turns
+included, must close in one cycle.
+
+Each unit in turn, with *a* the cycle in which a slot arrives at the stop:
+
+================= ========== ==================================================
+Unit              Cycle      Work
+================= ========== ==================================================
+insertion         *t*        queue head, or port register when the queue is
+                             empty, into a free slot. Originator and check bits
+                             added, entry and record written, slot register
+                             loaded
+forwarding        *a*        removal or insertion decided on raw bits, slot
+                             register loaded
+delivery          *a*        corrector, entry allocated, delivery register
+                             loaded
+                  *a* + 1    snoop valid at the block output
+answer            *r*        answer valid at the block input,
+                             *r* <= *a* + 5, port register loaded
+                  *r* + 1    entry written, claim judged
+                  *r* + 2    credit and claim valid at the block output
+timeout           *a* + 6    window closed without an answer, retry written
+launch            *a* + 6    at the last snooper, local response from the table
+                             or the port register, check bits, output register
+                             loaded
+merge             *m*        stage 1, corrector and lookup, first register
+                  *m* + 1    stage 2, fold and check bits, output register
+resolution        *m*        at the originator, corrector, lookup and
+                             resolution, combined-response register or queue,
+                             outcome queued
+                  *m* + 1    combined response valid at the block output
+outcome           *m* + 1    outcome placed in a side band, slot register
+                             loaded
+outcome delivery  *b*        side band arrives, outcome register loaded
+                  *b* + 1    ``ocm_valid`` at the block output
+================= ========== ==================================================
+
+Without contention the outcome reaches the agent of stop O + *k* in cycle
+29 + *k*.
+
+Top level
+---------
+
+Agent ports and clamps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Agent inputs are registered in the top, in the strip next to its stop.
+Stop outputs to the agents leave stop registers, pass a clamp and an output
+buffer in the top and leave the block in the same cycle. Each stop output
+that enters the top passes a clamp made of ordinary cells in a wrapper module
+(an AND to 0, or an OR to 1 for ``sts_idle``). Ring nets from one stop to the
+next carry no top-level cell at all, because a cell on VDD would hang on a
+dead input when VDD_RING is off.
+
+APB block and crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB register block runs on ``pclk``. It holds configuration, power
+control, error capture, error injection and interrupt status (the interface
+note, section APB).
+
+- Configuration crosses to ``clk`` by a handshake into shadow registers,
+  which drive the stops' ``cfg_*`` inputs. Each write transfers only the
+  register written and takes effect within 12 ``pclk`` cycles.
+- Status and counters are kept in the ``clk`` domain. A snapshot, renewed
+  continuously by a second handshake, is what APB reads, so a read may lag by
+  up to 12 ``pclk`` cycles. A write of 1 to ``MCHK_STATUS`` crosses the same
+  way as configuration.
+- ``ERR_INJ_GO`` crosses as a single event and becomes a one-cycle
+  ``cfg_inj_arm`` pulse at the chosen stop.
+
+Power sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer runs on ``clk`` and follows ``PWR_CTRL``. ``pwr_ring_good`` is
+asynchronous and passes a two-stage synchronizer.
+
+=========== ========= ======= ========= ========= ============ ==================
+Phase       agt_ready clamps  stop_rst  stop      pwr_ring_req ends when
+                                        clocks
+=========== ========= ======= ========= ========= ============ ==================
+running     1         off     released  running   1            power-down asked
+drain       0         off     released  running   1            every stop idle,
+                                                               or timeout
+shut        0         on      asserted  gated     1, then 0    reset has reached
+                                        after                  the stops
+                                        reset
+off         0         on      asserted  gated     0            good seen low and
+                                                               power-up asked
+wake        0         on      asserted  gated     1            good seen high,
+                                                               then
+                                                               ``SETTLE_COUNT``
+                                                               cycles
+stop reset  0         on      asserted  running   1            16 cycles
+load        0         off     released  running   1            shadows loaded
+=========== ========= ======= ========= ========= ============ ==================
+
+- **Drain.** When ``agt_ready`` falls, requests are still taken for
+  ``GRACE`` = 2 cycles, so that a request sent in the cycle of the fall is
+  not lost. New requests are ignored after that, but answers, snoop credits
+  and combined-response credits stay live, so that the snoops in flight are
+  answered and the combined responses delivered. The drain ends when all
+  stops report ``sts_idle`` and the top's agent-port registers hold nothing,
+  or after ``DRAIN_LIMIT`` cycles.
+- **Idle.** A stop is idle when its queues, table and request records are
+  empty and its last outcome has finished its lap. When all stops are idle no
+  request, partial response, snoop or outcome is left anywhere in the ring.
+- **Shut.** The sequencer enables the clamps, holds the agent inputs
+  inactive, asserts ``stop_rst``, gates the stop clocks once the reset has
+  reached the stops, and drops ``pwr_ring_req``.
+- **Four-phase handshake.** ``pwr_ring_req`` rises only after
+  ``pwr_ring_good`` has been seen low, and the stops are released only after
+  it has been seen high. A power-up asked during a power-down therefore waits
+  for the power-down to finish, and a stale good level cannot be taken.
+- **Wake.** After the settling count the stop clocks run with ``stop_rst``
+  held for 16 cycles. The sequencer then releases ``stop_rst``, the clamps and
+  the agent inputs, and raises ``agt_ready`` once the shadows hold the
+  configuration.
+- **Timeout.** A drain timeout sets ``MCHK_STATUS`` bit 8. It can cut
+  answers, combined responses and outcomes in flight, so a snooper may miss a
+  granted outcome. It is therefore treated as a machine check.
+- **Cancellation.** A fall of ``agt_ready`` followed by its rise cancels each
+  request whose combined response was not delivered, with the pending snoops
+  and answers. Inside the block this needs nothing more, since each path from
+  the fall to the rise passes through the stop reset. Agents reissue the
+  cancelled requests and start their credit counts again.
+
+In ``test_mode`` gates after the sequencer's flops hold the clamps released,
+the stop clocks running and ``pwr_ring_req`` high, so that shifting those
+flops cannot cut the stop chains or the ring supply.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+their own synchronizers. All other registers have a synchronous reset.
+
+- ``rst_n`` alone resets the ``clk`` side of the top. Its reset state has the
+  clamps enabled, ``stop_rst`` asserted, ``pwr_ring_req`` low, ``agt_ready``
+  low and the ``pwr_ring_good`` synchronizer at 1. The sequencer starts in
+  the off phase, so it must see good low before it raises the request.
+  Requests outstanding are cancelled. The shadows reload from the APB block
+  before ``agt_ready`` rises, and the ring comes up unless ``PWR_CTRL`` asks
+  for it off.
+- ``presetn`` alone resets the APB registers and the snapshot. A read before
+  the next snapshot returns the reset value. The shadows, counters and the
+  running ring are not touched, and the next write transfers only its own
+  register.
+- ``stop_rst`` is synchronous and reaches each stop through the same number
+  of registers, so all stops leave reset in the same cycle and their slot
+  counters agree.
+
+The port-level effect of each reset, and the first access after it, are given
+in the interface note, section Resets.
+
+Clocks and modes
+----------------
+
+======== ============ ============= ============================================
+Clock    func period  shift period  Relation
+======== ============ ============= ============================================
+``clk``  1.0 ns       10 ns         core clock of the top and the stops
+``pclk`` 10 ns        10 ns         asynchronous to ``clk`` in func, in phase
+                                    with it in shift
+======== ============ ============= ============================================
+
+Uncertainty is 30 ps for setup and 10 ps for hold in both modes. There are
+two modes, ``func`` and ``shift``.
+
+Scan
+----
+
+Apart from the reset synchronizers, all registers have a synchronous reset,
+so each one can be an ASAP7 scan flop. The reset synchronizers stay out of the
+chains. Clock gates are instantiated through a wrapper on the ASAP7 ICG, with
+the test enable driven by ``scan_en`` or ``test_mode``.
+
+- Each stop has four chains, and the top has two, one per clock.
+- No chain crosses between supplies. Stop chains reach the top's scan ports
+  through clamps, which ``test_mode`` holds released.
+- Chain numbering on ``scan_in`` and ``scan_out`` is given in the interface
+  note, section Test ports.
+
+Power intent
+------------
+
+The UPF has two domains on a common VSS.
+
+============ ========= ==================== =====================================
+Domain       Supply    Elements             Notes
+============ ========= ==================== =====================================
+``PD_TOP``   VDD       the top              always on
+``PD_RING``  VDD_RING  ``u_stop*``          switched by the package regulator
+============ ========= ==================== =====================================
+
+There is no switch cell on the die. Isolation is at the parent, by the clamps
+that the RTL instantiates, and both supplies have the same voltage, so there
+are no level shifters. The stops reset on return, and the configuration stays
+in the top.
+
+Floorplan and clocking
+----------------------
+
+- The stops sit in two rows of four around a central spine. The upper row
+  holds stops 0 to 3 from west to east in R0. The lower row holds stops 4 to 7
+  from east to west in R180, so stop 4 lies under stop 3 and stop 7 under
+  stop 0.
+- The request rail runs 0 to 3 along the upper row, turns down at the east
+  end to 4, runs 4 to 7 along the lower row and turns up at the west end to 0.
+  Partial responses run the other way.
+- Ring pins face their neighbour across the channel at the same height, so
+  each hop in a row is straight. Under R180 the U-turn wires nest without
+  crossing. Channels between stops in a row carry only these wires. The two
+  U-turn channels at the row ends are at most 10 um wide.
+- The north strip holds the agent-port registers, clamps and port buffers of
+  stops 0 to 3, each under its stop's agent pins, and the south strip those of
+  stops 4 to 7. The spine holds the APB block, the sequencer, the shadows, the
+  reset pipeline and the clock root with one clock gate per stop. APB, clock,
+  reset and regulator pins leave on the west edge at the spine.
+- The stop grid runs on M1 to M6, with its VDD_RING and VSS pins on M6
+  straps. The top joins them from M7 and runs the M8 and M9 mesh for both
+  supplies from an interleaved bump array at 50 um pitch (VDD_RING, VDD and
+  VSS repeating along a row, shifted by one per row). VDD straps reach the
+  strips and the spine on M8 and M9 between the VDD_RING straps.
+- The clock root sits at the centre of the spine. The top's tree drives each
+  stop's clock pin early by the stop's insertion delay, taken from its timing
+  model, so that stop registers and top registers on port and hop paths see
+  the same arrival.
+
+Sizes and margins
+-----------------
+
+Stop outline
+~~~~~~~~~~~~
+
+We expect about 3,700 flops per stop. Of these about 1,900 are in the
+tables, 830 in the injection queues and 700 in the ring and delivery
+registers. The records, combined-response queues and control take the rest.
+As scan flops of 0.36 um2 they alone take about 1,350 um2. We plan with
+2,800 um2 of cells, and the first synthesis replaces that figure in the row
+marked below.
+
+=================== ============= ============= ============================
+Source              Cell area     Outline area  Outline at 2:1
+=================== ============= ============= ============================
+planning estimate   2,800 um2     4,516 um2     95.04 x 47.52 um
+first synthesis     see runs/     see runs/     see runs/
+=================== ============= ============= ============================
+
+The outline area is the cell area over 0.62. At 2:1 the width is the square
+root of twice that area, 95.04 um or 1,760 sites of 0.054 um, and the height
+47.52 um or 176 rows of 0.27 um.
+
+Pins per stop edge, against the tracks of one layer along that edge:
+
+=============== ==================================== ====== =====================
+Edge            Signals                              Pins   Tracks
+=============== ==================================== ====== =====================
+west, east      request 2 x (3 + 112 + 14),          344    990 on M4, 742 on M6
+                partial response 2 x (3 + 40)
+outward         agent ports                          536    1,980 on M5
+spine side      clock, reset, configuration,         43     ample
+                status, scan
+=============== ==================================== ====== =====================
+
+Die outline
+~~~~~~~~~~~
+
+================================= ========== =====================================
+Part                              Size       Reason
+================================= ========== =====================================
+U-turn channel, each end          10 um      see Channels
+stops in a row                    4 x 95.04  stop outline, um
+channels in a row                 3 x 3 um   straight hop wires only
+**width**                         409.2 um   about 410 with the edge allowance
+north and south strips            2 x 6 um   port logic of four stops each
+stops in a column                 2 x 47.52  stop outline, um
+spine                             12 um      logic and stop-side wiring
+**height**                        119.0 um   about 120 with the edge allowance
+================================= ========== =====================================
+
+Each stop's share of a strip holds 246 input registers, 246 input buffers and
+290 clamps with their output buffers, about 165 um2 of cells. At 30% density,
+which leaves room for hold buffers and for the 536 port wires crossing it,
+that is 550 um2, or 5.8 um under a 95 um stop, which we round to 6 um. The
+spine holds about 850 flops with their logic, some 600 um2 of cells, which at
+40% over the 390 um between the U-turn channels takes 4 um. Another 8 um
+carries the stop-side signals that run to the centre from the four stops on
+each side (about 170 wires) on M4 and M6 at 60% use.
+
+Channels
+~~~~~~~~
+
+A U-turn carries both rails in both directions, 258 request and 86
+partial-response wires. They run vertically on M3 (27.8 tracks per um), M5
+(20.8) and M7 (15.6), 64 tracks per um together. At full use they would need
+5.4 um, and the 10 um channel uses 54% of its tracks. Channels within a row
+carry only straight wires at the pins' own height and need no tracks of their
+own, so 3 um is enough.
+
+Latency
+~~~~~~~
+
+The count in Pipeline and latency gives 28 cycles against the 30 required.
+The two spare cycles are held for a register on the delivery or the
+combined-response output path, should either fail timing.
+
+Table size against the round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full rate a stop inserts one request per rail every 8 cycles, in its home
+slot. It then needs as many requests outstanding as its round trip divided by
+8, so the rate holds while the round trip stays under 8 x ``N_OUT`` cycles.
+Without contention a request counts from its insertion in cycle 1 to its
+delivery and outcome in cycle 28, 27 cycles. Waits for partial-response slots,
+credits and side bands add to this under load.
+
+============= ======= ============== =============== ==========================
+IFT_DEPTH     N_OUT   8 x N_OUT      Margin over 27  Cycle model
+============= ======= ============== =============== ==========================
+32            4       32             5               0.8 per cycle per rail
+40            5       40             13              full rate
+48            6       48             21              full rate
+============= ======= ============== =============== ==========================
+
+At 32 the outstanding limit binds before the rails are full, so we build 40.
+The cycle model started its agents at different times, the case that first
+lost throughput, and reached full rate only once the originator could reuse
+the partial-response slot that it frees. The sustained workload starts its
+agents at different times for the same reason.
+
+IR drop
+~~~~~~~
+
+The limit is 3% at 1.25 times the peak workload. The peak workload, all stops
+injecting on both rails each cycle, is what the sustained workload runs, and
+drop scales with current, so the limit is 3% / 1.25 = 2.4% at the workload.
+The drops of the two levels add on VDD_RING, so we give 2.0% to the top (its
+mesh, for both supplies) and 0.4% to the stop (its grid).
+
+Scan chains
+~~~~~~~~~~~
+
+============= ============== ======= ===================================
+Part          Flops          Chains  Flops per chain
+============= ============== ======= ===================================
+each stop     about 3,700    4       about 925
+top, ``clk``  about 2,400    1       about 2,400
+top, ``pclk`` about 400      1       about 400
+============= ============== ======= ===================================
+
+The top's ``clk`` chain holds the 1,968 agent-port registers (246 per stop),
+the counters, the shadows and the sequencer. It is the longest chain and sets
+the shift time, 24 us per load at 100 MHz.
+
+Agent output budget
+~~~~~~~~~~~~~~~~~~~
+
+An agent output leaves a stop register and must be valid 450 ps before the
+next edge, and 30 ps go to uncertainty. That leaves 1000 - 450 - 30 = 520 ps
+from the mean clock arrival, less 5% OCV, for the clock-to-output, the route
+to the strip, the clamp and the output buffer. With estimates at SS RVT of
+92, 30, 42 and 58 ps, the path takes 222 ps (233 ps with OCV) and leaves
+287 ps. A stop clocked its insertion delay (about 150 ps) after the top would
+spend half of that margin and would put these registers far from the mean
+arrival that the port budgets count from. This is why the top's tree drives
+each stop's clock pin early. Agent inputs have the same 520 ps from the pin to
+the port register in the strip.
+
+Protocol models
+---------------
+
+Two Murphi models come before the RTL of the rails and the table, and
+``make model`` runs them.
+
+- The message model has three stops on one rail, with the agents' line
+  states, claims, outcomes and reissue waits, the slot rules and the
+  outstanding limit. It checks that at most one request of a conflict set is
+  granted, single ownership, data, order and freedom from deadlock.
+- The pipeline model is one stop cycle by cycle, with its queue, table, launch
+  rule, request records and the agent's four-cycle window, and the four
+  same-cycle paths.
