@@ -107,7 +107,7 @@ Port                Dir   Width   Meaning
 ``snoop_valid``     out   2       snoop delivered
 ``snoop_data``      out   208     request bits 103:0 per rail, corrected
 ``snoop_handle``    out   12      in-flight entry number per rail (6 bits)
-``snoop_credit``    in    2       one snoop buffer freed by the agent
+``snoop_credit``    in    2       one snoop taken by the agent
 ``lresp_valid``     in    2       local response (answer)
 ``lresp_handle``    in    12      handle of the snoop answered
 ``lresp_data``      in    24      answer per rail, below
@@ -155,13 +155,17 @@ Credits
 -------
 
 Every credit port returns one credit for each cycle in which its bit is 1.
-Counts start again when ``agt_ready`` rises.
+Counts start again when ``agt_ready`` rises. An agent must return a snoop
+credit when it takes the snoop into its own queue, not when it answers:
+four credits cover only four cycles of the six-cycle credit loop, so an
+agent that holds them until it answers makes the stop retry most snoops at
+full rate.
 
 ============ ============== ======= ==========================================
 Transfer     Credit holder  Initial Credit returned when
 ============ ============== ======= ==========================================
 request      agent          4       the request leaves the injection queue
-snoop        stop           4       the agent has freed a snoop buffer
+snoop        stop           4       the agent has taken the snoop
 answer       agent          4       the stop has taken the answer (next cycle)
 combined     stop           4       the agent has freed a response buffer
 outcome      none           --      the agent takes one per rail every cycle

@@ -92,7 +92,17 @@ and the slots move on by one stop each cycle.
 - **Insertion.** A stop inserts the head of its injection queue (four entries
   per rail) into a passing slot that is empty and not reserved for another
   stop. When the queue is empty, a request from the agent-port register goes
-  straight to the insertion mux.
+  straight to the insertion mux. A stop takes an empty slot whose home is
+  another stop only when it has no request outstanding on the rail, or when
+  its queue head has waited 8 cycles. Its own home slot it may always take.
+- **Why borrowing is limited.** With free borrowing, a staggered start locks
+  each rail at 5 requests per 48 cycles per stop (1,666 per kcycle over both
+  rails). A stop released from its outstanding limit takes a run of empty
+  slots, the slots it frees later pass it while it is blocked again, and the
+  next stop downstream takes the whole run. With the limit above, every start
+  pattern that we simulated reached one request per cycle per rail. The cost
+  is a wait of up to 7 cycles for the home slot when a stop already has
+  requests outstanding, so such a request can take up to 35 cycles.
 - **Removal.** The last snooper removes the request. It is the stop just
   before the originator, the one whose stop number plus 1 (mod 8) equals the
   originator. The freed slot passes on empty, unless the last snooper is the
@@ -117,8 +127,11 @@ Snoop delivery and the in-flight table
 Every stop other than the originator gives an arriving request an entry in
 its in-flight table and delivers it to its agent, corrected, with the entry
 number as the handle. The originator gives its request an entry at insertion.
-An entry holds valid, tag, originator, class, the local response, an answered
-flag, the claim kind and the cycle in which the snoop arrived. Lookup is by
+An entry holds valid, tag, originator, the local response, an answered flag,
+the claim kind and the cycle in which the snoop arrived. The class is not
+kept, because no function of the stop reads it (an open item against the
+requirements' list of table contents). The originator keeps no entry for its
+own request, since its own-request record serves that purpose. Lookup is by
 (originator, tag). Each entry is written through a clock gate of its own.
 
 - A stop without a snoop credit delivers nothing and writes retry as its
@@ -163,6 +176,8 @@ names. An answer reaches the stop up to 6 cycles after its snoop arrived (1
 for delivery, 4 for the window and 1 for the port register). Each stop
 therefore keeps a record of each request it has inserted (tag, insertion
 cycle and state) until 8 + 6 = 14 cycles after its combined response left.
+The RTL keeps it 15 cycles, counted from the cycle in which the combined
+response is valid at the agent port.
 At most ``N_OUT`` records belong to outstanding requests. A round trip is
 longer than 14 cycles, so at most ``N_OUT`` more are in their last 14 cycles,
 which gives 2 x ``N_OUT`` records per rail.
