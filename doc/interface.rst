@@ -13,8 +13,8 @@ Parameters
 =============== ======= ==========================================================
 Name            Value   Meaning
 =============== ======= ==========================================================
-``IFT_DEPTH``   40      in-flight table entries per rail, a multiple of 8
-``N_OUT``       5       ``IFT_DEPTH / 8``, own requests outstanding per rail
+``IFT_DEPTH``   48      in-flight table entries per rail, a multiple of 8
+``N_OUT``       6       ``IFT_DEPTH / 8``, own requests outstanding per rail
 ``QUEUE_DEPTH`` 4       injection queue entries per rail, and agent request credits
 ``CREDITS``     4       initial snoop, answer and combined-response credits per rail
 ``WINDOW``      4       cycles from snoop valid at the output to the last answer cycle

@@ -1,6 +1,6 @@
 // Ring stop tile with both rails of the snoop ring.
 module ring_stop #(
-    parameter IFT_DEPTH = 40
+    parameter IFT_DEPTH = 48
 ) (
     input  wire         clk,
     input  wire         stop_rst,

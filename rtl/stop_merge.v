@@ -1,6 +1,6 @@
 // Partial response stages of one rail: check and lookup, then fold or launch and forward.
 module stop_merge #(
-    parameter IFT_DEPTH = 40
+    parameter IFT_DEPTH = 48
 ) (
     input  wire                 clk,
     input  wire                 rst,

@@ -1,6 +1,6 @@
 // One rail of a ring stop: request slot, snoop delivery, in-flight table and response merge.
 module stop_rail #(
-    parameter IFT_DEPTH = 40
+    parameter IFT_DEPTH = 48
 ) (
     input  wire         clk,
     input  wire         rst,

@@ -1,6 +1,6 @@
 // In-flight table of one rail, one entry for each snoop that passed this stop and is not yet merged.
 module stop_table #(
-    parameter IFT_DEPTH = 40
+    parameter IFT_DEPTH = 48
 ) (
     input  wire                 clk,
     input  wire                 rst,
