@@ -20,8 +20,7 @@ module power_seq #(
     // RING
     input  wire        stops_idle,
     input  wire        ports_empty,
-    output wire        iso_enable,
-    output wire        port_hold,
+    output wire        isolate_next,          // the clamp enables load this
     output wire        take_req,
     output reg         agt_ready,
     output reg         stop_reset,
@@ -49,14 +48,13 @@ module power_seq #(
     localparam [1:0]  GRACE_CYCLES = GRACE;
 
     // Idle is judged only after the last grace request has passed the port
-    // register and the stop's own idle flag, each one register late.
+    // register and the stop's own idle flag, each seen two registers late.
     localparam [15:0] DRAIN_MIN = 16'd8;
 
     reg  [3:0]  state;
     reg  [3:0]  next_state;
     reg  [15:0] step_count;
     reg         supply_request;
-    reg         isolate;
     reg  [1:0]  grace_count;
     reg         stops_idle_seen;
     reg         ports_empty_seen;
@@ -127,7 +125,6 @@ module power_seq #(
             state <= SUPPLY_DOWN;
             step_count <= 16'd0;
             supply_request <= 1'b0;
-            isolate <= 1'b1;
             agt_ready <= 1'b0;
             stop_reset <= 1'b1;
             stop_clock_en <= 1'b0;
@@ -142,7 +139,6 @@ module power_seq #(
             else if (counting)
                 step_count <= step_count + 16'd1;
             supply_request <= next_supply;
-            isolate <= ~next_open;
             agt_ready <= next_state == UP;
             stop_reset <= next_stop_reset;
             stop_clock_en <= next_clock;
@@ -156,14 +152,14 @@ module power_seq #(
         end
     end
 
-    assign port_hold = isolate;
+    assign isolate_next = ~next_open;
     assign take_req = agt_ready | (grace_count != 2'd0);
     assign busy = ~((state == UP) & ~pwr_off) & ~((state == OFF) & pwr_off);
 
     // TEST MODE OVERRIDES
-    // Gates after the flops keep the stop chains and the ring supply alive
-    // while the sequencer's own flops are shifted.
+    // A gate after the flop keeps the ring supply alive while the
+    // sequencer's own flops are shifted. The clamp enables have theirs in
+    // iso_control.
     assign pwr_ring_req = supply_request | test_mode;
-    assign iso_enable = isolate & ~test_mode;
 
 endmodule

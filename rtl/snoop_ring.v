@@ -343,8 +343,11 @@ module snoop_ring (
     );
 
     // POWER SEQUENCER
-    wire       iso_enable;
-    wire       port_hold;
+    wire       isolate_next;
+    wire [7:0] iso_enable;
+    wire [7:0] port_hold;
+    wire [7:0] stop_idle_seen;
+    wire [7:0] port_occupied_seen;
     wire       take_req;
     wire       stop_reset;
     wire       stop_clock_en;
@@ -364,10 +367,9 @@ module snoop_ring (
         .settle_count   (settle_count),
         .drain_limit    (drain_limit),
         .shadows_loaded (~need_load),
-        .stops_idle     (&stop_idle),
-        .ports_empty    (~|port_occupied),
-        .iso_enable     (iso_enable),
-        .port_hold      (port_hold),
+        .stops_idle     (&stop_idle_seen),
+        .ports_empty    (~|port_occupied_seen),
+        .isolate_next   (isolate_next),
         .take_req       (take_req),
         .agt_ready      (agt_ready),
         .stop_reset     (stop_reset),
@@ -396,10 +398,23 @@ module snoop_ring (
     );
 
     // STOP 0
+    iso_control u_iso_control0 (
+        .clk                (clk),
+        .rst                (rst),
+        .test_mode          (test_mode),
+        .isolate_next       (isolate_next),
+        .stop_idle          (stop_idle[0]),
+        .port_occupied      (port_occupied[0]),
+        .iso_enable         (iso_enable[0]),
+        .port_hold          (port_hold[0]),
+        .stop_idle_seen     (stop_idle_seen[0]),
+        .port_occupied_seen (port_occupied_seen[0])
+    );
+
     agent_port u_agent_port0 (
         .clk              (clk),
         .rst              (rst),
-        .hold             (port_hold),
+        .hold             (port_hold[0]),
         .take_req         (take_req),
         .agt_req_valid    (agt0_req_valid),
         .agt_req_data     (agt0_req_data),
@@ -495,7 +510,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (290)
     ) u_port_clamp0 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[0]),
         .data_in    ({
             stop_req_credit[0*2 +: 2],
             stop_snoop_valid[0*2 +: 2],
@@ -525,7 +540,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (10)
     ) u_status_clamp0 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[0]),
         .data_in    ({
             stop_ce_raw[0*2 +: 2],
             stop_mce_raw[0*2 +: 2],
@@ -541,16 +556,29 @@ module snoop_ring (
     );
 
     iso_clamp_high u_idle_clamp0 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[0]),
         .data_in    (stop_idle_raw[0]),
         .data_out   (stop_idle[0])
     );
 
     // STOP 1
+    iso_control u_iso_control1 (
+        .clk                (clk),
+        .rst                (rst),
+        .test_mode          (test_mode),
+        .isolate_next       (isolate_next),
+        .stop_idle          (stop_idle[1]),
+        .port_occupied      (port_occupied[1]),
+        .iso_enable         (iso_enable[1]),
+        .port_hold          (port_hold[1]),
+        .stop_idle_seen     (stop_idle_seen[1]),
+        .port_occupied_seen (port_occupied_seen[1])
+    );
+
     agent_port u_agent_port1 (
         .clk              (clk),
         .rst              (rst),
-        .hold             (port_hold),
+        .hold             (port_hold[1]),
         .take_req         (take_req),
         .agt_req_valid    (agt1_req_valid),
         .agt_req_data     (agt1_req_data),
@@ -646,7 +674,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (290)
     ) u_port_clamp1 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[1]),
         .data_in    ({
             stop_req_credit[1*2 +: 2],
             stop_snoop_valid[1*2 +: 2],
@@ -676,7 +704,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (10)
     ) u_status_clamp1 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[1]),
         .data_in    ({
             stop_ce_raw[1*2 +: 2],
             stop_mce_raw[1*2 +: 2],
@@ -692,16 +720,29 @@ module snoop_ring (
     );
 
     iso_clamp_high u_idle_clamp1 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[1]),
         .data_in    (stop_idle_raw[1]),
         .data_out   (stop_idle[1])
     );
 
     // STOP 2
+    iso_control u_iso_control2 (
+        .clk                (clk),
+        .rst                (rst),
+        .test_mode          (test_mode),
+        .isolate_next       (isolate_next),
+        .stop_idle          (stop_idle[2]),
+        .port_occupied      (port_occupied[2]),
+        .iso_enable         (iso_enable[2]),
+        .port_hold          (port_hold[2]),
+        .stop_idle_seen     (stop_idle_seen[2]),
+        .port_occupied_seen (port_occupied_seen[2])
+    );
+
     agent_port u_agent_port2 (
         .clk              (clk),
         .rst              (rst),
-        .hold             (port_hold),
+        .hold             (port_hold[2]),
         .take_req         (take_req),
         .agt_req_valid    (agt2_req_valid),
         .agt_req_data     (agt2_req_data),
@@ -797,7 +838,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (290)
     ) u_port_clamp2 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[2]),
         .data_in    ({
             stop_req_credit[2*2 +: 2],
             stop_snoop_valid[2*2 +: 2],
@@ -827,7 +868,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (10)
     ) u_status_clamp2 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[2]),
         .data_in    ({
             stop_ce_raw[2*2 +: 2],
             stop_mce_raw[2*2 +: 2],
@@ -843,16 +884,29 @@ module snoop_ring (
     );
 
     iso_clamp_high u_idle_clamp2 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[2]),
         .data_in    (stop_idle_raw[2]),
         .data_out   (stop_idle[2])
     );
 
     // STOP 3
+    iso_control u_iso_control3 (
+        .clk                (clk),
+        .rst                (rst),
+        .test_mode          (test_mode),
+        .isolate_next       (isolate_next),
+        .stop_idle          (stop_idle[3]),
+        .port_occupied      (port_occupied[3]),
+        .iso_enable         (iso_enable[3]),
+        .port_hold          (port_hold[3]),
+        .stop_idle_seen     (stop_idle_seen[3]),
+        .port_occupied_seen (port_occupied_seen[3])
+    );
+
     agent_port u_agent_port3 (
         .clk              (clk),
         .rst              (rst),
-        .hold             (port_hold),
+        .hold             (port_hold[3]),
         .take_req         (take_req),
         .agt_req_valid    (agt3_req_valid),
         .agt_req_data     (agt3_req_data),
@@ -948,7 +1002,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (290)
     ) u_port_clamp3 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[3]),
         .data_in    ({
             stop_req_credit[3*2 +: 2],
             stop_snoop_valid[3*2 +: 2],
@@ -978,7 +1032,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (10)
     ) u_status_clamp3 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[3]),
         .data_in    ({
             stop_ce_raw[3*2 +: 2],
             stop_mce_raw[3*2 +: 2],
@@ -994,16 +1048,29 @@ module snoop_ring (
     );
 
     iso_clamp_high u_idle_clamp3 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[3]),
         .data_in    (stop_idle_raw[3]),
         .data_out   (stop_idle[3])
     );
 
     // STOP 4
+    iso_control u_iso_control4 (
+        .clk                (clk),
+        .rst                (rst),
+        .test_mode          (test_mode),
+        .isolate_next       (isolate_next),
+        .stop_idle          (stop_idle[4]),
+        .port_occupied      (port_occupied[4]),
+        .iso_enable         (iso_enable[4]),
+        .port_hold          (port_hold[4]),
+        .stop_idle_seen     (stop_idle_seen[4]),
+        .port_occupied_seen (port_occupied_seen[4])
+    );
+
     agent_port u_agent_port4 (
         .clk              (clk),
         .rst              (rst),
-        .hold             (port_hold),
+        .hold             (port_hold[4]),
         .take_req         (take_req),
         .agt_req_valid    (agt4_req_valid),
         .agt_req_data     (agt4_req_data),
@@ -1099,7 +1166,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (290)
     ) u_port_clamp4 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[4]),
         .data_in    ({
             stop_req_credit[4*2 +: 2],
             stop_snoop_valid[4*2 +: 2],
@@ -1129,7 +1196,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (10)
     ) u_status_clamp4 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[4]),
         .data_in    ({
             stop_ce_raw[4*2 +: 2],
             stop_mce_raw[4*2 +: 2],
@@ -1145,16 +1212,29 @@ module snoop_ring (
     );
 
     iso_clamp_high u_idle_clamp4 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[4]),
         .data_in    (stop_idle_raw[4]),
         .data_out   (stop_idle[4])
     );
 
     // STOP 5
+    iso_control u_iso_control5 (
+        .clk                (clk),
+        .rst                (rst),
+        .test_mode          (test_mode),
+        .isolate_next       (isolate_next),
+        .stop_idle          (stop_idle[5]),
+        .port_occupied      (port_occupied[5]),
+        .iso_enable         (iso_enable[5]),
+        .port_hold          (port_hold[5]),
+        .stop_idle_seen     (stop_idle_seen[5]),
+        .port_occupied_seen (port_occupied_seen[5])
+    );
+
     agent_port u_agent_port5 (
         .clk              (clk),
         .rst              (rst),
-        .hold             (port_hold),
+        .hold             (port_hold[5]),
         .take_req         (take_req),
         .agt_req_valid    (agt5_req_valid),
         .agt_req_data     (agt5_req_data),
@@ -1250,7 +1330,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (290)
     ) u_port_clamp5 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[5]),
         .data_in    ({
             stop_req_credit[5*2 +: 2],
             stop_snoop_valid[5*2 +: 2],
@@ -1280,7 +1360,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (10)
     ) u_status_clamp5 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[5]),
         .data_in    ({
             stop_ce_raw[5*2 +: 2],
             stop_mce_raw[5*2 +: 2],
@@ -1296,16 +1376,29 @@ module snoop_ring (
     );
 
     iso_clamp_high u_idle_clamp5 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[5]),
         .data_in    (stop_idle_raw[5]),
         .data_out   (stop_idle[5])
     );
 
     // STOP 6
+    iso_control u_iso_control6 (
+        .clk                (clk),
+        .rst                (rst),
+        .test_mode          (test_mode),
+        .isolate_next       (isolate_next),
+        .stop_idle          (stop_idle[6]),
+        .port_occupied      (port_occupied[6]),
+        .iso_enable         (iso_enable[6]),
+        .port_hold          (port_hold[6]),
+        .stop_idle_seen     (stop_idle_seen[6]),
+        .port_occupied_seen (port_occupied_seen[6])
+    );
+
     agent_port u_agent_port6 (
         .clk              (clk),
         .rst              (rst),
-        .hold             (port_hold),
+        .hold             (port_hold[6]),
         .take_req         (take_req),
         .agt_req_valid    (agt6_req_valid),
         .agt_req_data     (agt6_req_data),
@@ -1401,7 +1494,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (290)
     ) u_port_clamp6 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[6]),
         .data_in    ({
             stop_req_credit[6*2 +: 2],
             stop_snoop_valid[6*2 +: 2],
@@ -1431,7 +1524,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (10)
     ) u_status_clamp6 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[6]),
         .data_in    ({
             stop_ce_raw[6*2 +: 2],
             stop_mce_raw[6*2 +: 2],
@@ -1447,16 +1540,29 @@ module snoop_ring (
     );
 
     iso_clamp_high u_idle_clamp6 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[6]),
         .data_in    (stop_idle_raw[6]),
         .data_out   (stop_idle[6])
     );
 
     // STOP 7
+    iso_control u_iso_control7 (
+        .clk                (clk),
+        .rst                (rst),
+        .test_mode          (test_mode),
+        .isolate_next       (isolate_next),
+        .stop_idle          (stop_idle[7]),
+        .port_occupied      (port_occupied[7]),
+        .iso_enable         (iso_enable[7]),
+        .port_hold          (port_hold[7]),
+        .stop_idle_seen     (stop_idle_seen[7]),
+        .port_occupied_seen (port_occupied_seen[7])
+    );
+
     agent_port u_agent_port7 (
         .clk              (clk),
         .rst              (rst),
-        .hold             (port_hold),
+        .hold             (port_hold[7]),
         .take_req         (take_req),
         .agt_req_valid    (agt7_req_valid),
         .agt_req_data     (agt7_req_data),
@@ -1552,7 +1658,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (290)
     ) u_port_clamp7 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[7]),
         .data_in    ({
             stop_req_credit[7*2 +: 2],
             stop_snoop_valid[7*2 +: 2],
@@ -1582,7 +1688,7 @@ module snoop_ring (
     iso_clamp #(
         .WIDTH (10)
     ) u_status_clamp7 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[7]),
         .data_in    ({
             stop_ce_raw[7*2 +: 2],
             stop_mce_raw[7*2 +: 2],
@@ -1598,7 +1704,7 @@ module snoop_ring (
     );
 
     iso_clamp_high u_idle_clamp7 (
-        .iso_enable (iso_enable),
+        .iso_enable (iso_enable[7]),
         .data_in    (stop_idle_raw[7]),
         .data_out   (stop_idle[7])
     );
