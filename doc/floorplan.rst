@@ -99,7 +99,7 @@ Strips
 
 Each strip segment spans one stop and one channel, 97.2 um. It holds the
 stop's agent-port registers, its clamps and one buffer for every one of its
-536 agent pins. The worst segment holds 188.5 um2, with every flop counted as
+536 agent pins. The worst segment holds 188.0 um2, with every flop counted as
 its scan twin and every port buffer as a BUFx2. At 50% this needs 3.88 um, or
 15 rows (4.05 um). The south strip takes 7 more rows, because the lower row
 can only sit on its tracks 2.16 um apart, and it ends at 22 rows (5.94 um).
@@ -115,7 +115,7 @@ and M6, each on every second track, they fit 18.2 to the um, which with one
 row free at each edge needs 35 rows. The search that puts the upper row on its
 tracks adds 5 rows, for 40 rows (10.8 um). The busiest cross-section lies just
 west of the middle boxes. About 220 wires pass there: the 159 west-edge ports,
-the 19 configuration wires shared by all stops and 11 wires of each of the
+the 19 configuration wires common to all stops and 11 wires of each of the
 four western stops. They take 56% of the 393 M4 and M6 tracks, with M2 left
 for local wiring. This is an estimate until the top is routed.
 
@@ -127,20 +127,21 @@ Box          Modules                                  Cells um2 x (um)        Wi
 ============ ======================================== ========= ============= ===========
 spine_apb    u_apb_regs, u_cfg_shadow,                316.5     146.5 - 199.8 53.3
              u_pclk_reset_sync
-spine_root   u_power_seq, u_clk_reset_sync,           31.8      199.8 - 205.2 5.3
+spine_root   u_power_seq, u_clk_reset_sync,           31.9      199.8 - 205.2 5.4
              u_stop_clock_gate0 to 7
-spine_status u_ring_status                            322.1     205.2 - 259.4 54.2
+spine_status u_ring_status                            322.4     205.2 - 259.5 54.3
 ============ ======================================== ========= ============= ===========
 
 Each stop's reset pipeline and status clamps go in a spine column under its
-spine pins, shared by stop N and stop 7-N below it, and cut back where it would
+spine pins, one for stop N and stop 7-N below it together, and cut back where it would
 reach into the middle boxes.
 
 Regions
 -------
 
 Every region is a fence. Its members must stay inside, and other cells are
-kept out.
+kept out. After placement the north strip segments are 44% full, the south
+ones 30% and the three middle boxes 50% to 54%.
 
 ============== ================================ ==============================
 Region         Members                          Box

@@ -1,0 +1,77 @@
+{
+  "top": "ring_stop",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/secded_enc.v",
+    "rtl/secded_dec.v",
+    "rtl/stop_queue.v",
+    "rtl/stop_insert.v",
+    "rtl/stop_snoop.v",
+    "rtl/stop_table.v",
+    "rtl/stop_records.v",
+    "rtl/stop_launch.v",
+    "rtl/stop_merge.v",
+    "rtl/stop_resolve.v",
+    "rtl/stop_rail.v",
+    "rtl/ring_stop.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "stop_rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "snoop_ring_tb",
+    "files": [
+      "rtl/agent_port.v",
+      "rtl/apb_regs.v",
+      "rtl/cfg_shadow.v",
+      "rtl/iso_clamp.v",
+      "rtl/iso_clamp_high.v",
+      "rtl/iso_control.v",
+      "rtl/power_seq.v",
+      "rtl/reset_pipe.v",
+      "rtl/reset_sync.v",
+      "rtl/ring_status.v",
+      "rtl/sync_cell.v",
+      "rtl/snoop_ring.v",
+      "tb/ring_model.sv",
+      "tb/snoop_ring_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_stop0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ring_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ring_stop/config.mk",
+    "sdc": [
+      "constraints/ring_stop.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

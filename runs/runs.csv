@@ -1,0 +1,13 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+top-place-01,place,,,,,,,8b56607
+top-place-02,place,-66.1,-791.5,-48.1,,,1988.7,8b56607
+top-place-03,place,-587.8,-3503.9,-36.9,,,2037.5,8b56607
+top-place-04,place,-181.8,-44204.3,-48.5,,,2077.4,8b56607
+top-place-05,place,-85.1,-287.6,-52.8,,,2073.1,8b56607
+top-place-06,place,62.6,0.0,-48.6,,,2056.6,8b56607
+top-place-07,place,66.6,0.0,-66.6,,,2034.9,8b56607
+top-place-08,place,-82.6,-43450.5,27.2,,,2297.8,8b56607
+top-early-01,early,,,,,,,8b56607
+stop-place-01,place,-17.6,-524.6,5.7,,,4230.0,dc5785d
+stop-place-02,place,28.9,0.0,18.0,,,4230.0,dc5785d
+stop-early-01,early,,,,,,,dc5785d

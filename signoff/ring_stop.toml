@@ -1,0 +1,79 @@
+include = "signoff/ring_stop.limits.toml"
+design = "designs/ring_stop.json"
+
+[files]
+synth = "build/flow_stop/synth/ring_stop.v"
+def = "build/flow_stop/final.def"
+gds = "build/flow_stop/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ring_stop.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ring_stop.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into four chains after the first placement"
+
+# PORT BUDGETS
+# Shares of the 1000 ps cycle between this tile and its neighbours, as derived
+# in the budget notes. Shift keeps the same delays at its 10 ns period.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "req_in_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "presp_in_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "req_out_*"
+output_ns = [0.0, 0.82]
+load_ff = 25
+
+[[timing.port]]
+name = "presp_out_*"
+output_ns = [0.0, 0.82]
+load_ff = 25
+
+[[timing.port]]
+name = "agt_*"
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "stop_rst"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "stop_id"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.67]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.67]
