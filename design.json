@@ -64,8 +64,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=conflict",
+      "+test=credits",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=power",
+      "+test=regs",
+      "+test=workload +seed=2",
+      "+test=mixed +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/ring_model.sv",

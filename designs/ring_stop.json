@@ -53,8 +53,19 @@
     "seconds": 40,
     "instance": "dut.u_stop0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=conflict",
+      "+test=credits",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=power",
+      "+test=regs",
+      "+test=workload +seed=2",
+      "+test=mixed +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/ring_model.sv",

@@ -1,0 +1,979 @@
+// Self-checking top-level testbench of the snoop ring.
+`timescale 1ns/1ps
+
+module snoop_ring_tb;
+  import ring_model_pkg::*;
+
+  localparam real PCLK_HALF_NS = 4.985;   // 9.97 ns, so pclk drifts against clk
+  localparam int CYCLE_LIMIT = 60000;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  ring_env env;
+
+  `include "snoop_ring_hookup.svh"
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.217;
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  // WATCHDOG
+  int watchdog_cycles = 0;
+
+  always @(posedge clk) begin
+    watchdog_cycles++;
+    if (watchdog_cycles > CYCLE_LIMIT) begin
+      $display("BENCH FAIL watchdog after %0d cycles in test %s", watchdog_cycles, test_name);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // COUNTER BASELINES
+  int ce_base[8];
+  int timeout_base[8];
+  int timeout_model_base[8];
+  bit ce_free = 1;
+  bit timeouts_checked = 1;
+
+  task automatic read_counters(output int ce[8], output int timeouts[8]);
+    logic [31:0] data;
+    for (int s = 0; s < 8; s++) begin
+      apb_read(REG_CE_COUNT + 12'(4 * s), data);
+      ce[s] = int'(data[15:0]);
+      if (data[31:16] !== '0)
+        env.error($sformatf("CE_COUNT%0d reserved bits read %04h", s, data[31:16]));
+      apb_read(REG_TIMEOUT_COUNT + 12'(4 * s), data);
+      timeouts[s] = int'(data[15:0]);
+      if (data[31:16] !== '0)
+        env.error($sformatf("TIMEOUT_COUNT%0d reserved bits read %04h", s, data[31:16]));
+    end
+  endtask
+
+  task automatic take_baseline();
+    read_counters(ce_base, timeout_base);
+    timeout_model_base = env.timeouts_expected;
+  endtask
+
+  // Counters are read through a snapshot that can lag by 12 pclk cycles.
+  task automatic check_counters();
+    int ce[8];
+    int timeouts[8];
+    logic [31:0] mchk;
+    wait_pclk(14);
+    read_counters(ce, timeouts);
+    for (int s = 0; s < 8; s++) begin
+      int expected = env.timeouts_expected[s] - timeout_model_base[s];
+      if (ce_free && ce[s] != ce_base[s])
+        env.error($sformatf("CE_COUNT%0d moved from %0d to %0d with no error injected", s, ce_base[s], ce[s]));
+      if (timeouts_checked && timeouts[s] - timeout_base[s] != expected)
+        env.error($sformatf("TIMEOUT_COUNT%0d moved by %0d, expected %0d", s, timeouts[s] - timeout_base[s], expected));
+    end
+    apb_read(REG_MCHK_STATUS, mchk);
+    if (mchk !== 32'h0)
+      env.error($sformatf("MCHK_STATUS reads %03h at the end", mchk));
+  endtask
+
+  // COMMON STEPS
+  task automatic wait_quiet(input int limit);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (env.quiet())
+        return;
+    end
+    env.error($sformatf("ring not quiet after %0d cycles, %0d requests open", limit, env.outstanding()));
+  endtask
+
+  task automatic wait_answered(input int id, input int limit);
+    ring_request q;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      q = env.directed_request(id);
+      if (q != null && q.done)
+        return;
+    end
+    env.error($sformatf("directed request %0d not answered within %0d cycles", id, limit));
+  endtask
+
+  task automatic wait_granted(input int id, input int limit);
+    ring_request q;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      q = env.directed_request(id);
+      if (q != null && q.done && q.granted)
+        return;
+    end
+    env.error($sformatf("directed request %0d not granted within %0d cycles", id, limit));
+  endtask
+
+  // A change of SNOOP_EN reaches the stops within 12 pclk cycles. Deliveries at the
+  // changed stops are optional for requests issued or in flight meanwhile.
+  task automatic change_snoop_enable(input logic [7:0] mask);
+    logic [7:0] changed = mask ^ env.snoop_en;
+    env.snoop_en_uncertain = changed;
+    foreach (env.live[i])
+      env.live[i].enable_uncertain |= changed;
+    env.set_snoop_enable(mask & env.snoop_en);
+    apb_write(REG_SNOOP_EN, {24'h0, mask});
+    wait_pclk(14);
+    wait_cycles(60);
+    env.set_snoop_enable(mask);
+    env.snoop_en_uncertain = '0;
+  endtask
+
+  task automatic power_up_at_start();
+    bit reached;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_pclk(4);
+    #1.37 presetn = 1'b1;
+    wait_cycles(23);
+    #0.41 rst_n = 1'b1;
+    wait_ready(1'b1, 4000, reached);
+    if (!reached) begin
+      $display("BENCH FAIL ring never came up");
+      $fatal(1, "no agt_ready");
+    end
+    x_check = 1;
+  endtask
+
+  // Pulse on rst_n alone
+  task automatic core_reset(input int low_cycles);
+    bit reached;
+    env.expect_clean_drain = 0;
+    #0.29 rst_n = 1'b0;
+    wait_cycles(low_cycles);
+    #0.53 rst_n = 1'b1;
+    wait_ready(1'b1, 6000, reached);
+    wait_cycles(2);
+    env.expect_clean_drain = 1;
+  endtask
+
+  task automatic finish_run();
+    env.all_traffic(0);
+    wait_quiet(RESPONSE_BOUND);
+    wait_cycles(2 * OUTCOME_BOUND);
+    env.final_checks();
+    check_counters();
+    $display("SUMMARY test %s: %0d combined responses (%0d granted, %0d retried), %0d snoops, %0d claims checked, %0d unchecked, claims none/crossing/win %0d/%0d/%0d",
+             test_name, env.cresps_total, env.granted_total, env.retried_total, env.snoops_total,
+             env.claims_checked, env.claims_unchecked, env.claim_kinds[0], env.claim_kinds[1], env.claim_kinds[2]);
+    $display("SUMMARY %0d cycles, %0d requests cancelled at the last rise of agt_ready", watchdog_cycles, env.cancelled_at_rise);
+    $display("SUMMARY retries by first cause: no snoop credit %0d, time-out %0d, retry answer %0d, win %0d, lower crossing %0d, error %0d",
+             env.retry_causes[0], env.retry_causes[1], env.retry_causes[2], env.retry_causes[3], env.retry_causes[4], env.retry_causes[5]);
+    if (env.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL %0d errors", env.errors);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    env = new(seed);
+    power_up_at_start();
+    $display("test %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
+    take_baseline();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "conflict": test_conflict();
+      "credits": test_credits();
+      "errors": test_errors();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "power": test_power();
+      "regs": test_regs();
+      "mixed": test_mixed();
+      default: env.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // SUSTAINED WORKLOAD
+  // snoops_per_kcycle is the number of snoops delivered to agents in the window, on both
+  // rails and all stops, divided by 7 and scaled to 1000 cycles. cresps_per_kcycle is the
+  // number of requests whose combined response was delivered in the window, summed over both
+  // rails and all stops, per 1000 cycles. Full rate on both rails gives 2000 for each.
+  task automatic test_workload();
+    int stagger[2][8] = '{'{16, 0, 2, 4, 1, 3, 5, 6}, '{3, 16, 6, 0, 5, 1, 4, 2}};
+    int start = env.now + 20;
+    int window = 10000;
+    real snoops;
+    real cresps;
+    env.hot_permille = 60;
+    env.answer_delays(1, WINDOW);
+    for (int s = 0; s < 8; s++)
+      for (int r = 0; r < 2; r++)
+        env.set_traffic(s, r, 1, start + stagger[r][s]);
+    wait_cycles(1500);
+    env.window_start = env.now + 1;
+    wait_cycles(window);
+    env.window_end = env.now + 1;
+    snoops = real'(env.window_snoops) / 7.0 * 1000.0 / real'(window);
+    cresps = real'(env.window_cresps) * 1000.0 / real'(window);
+    $display("window of %0d cycles: %0d snoops, %0d combined responses", window, env.window_snoops, env.window_cresps);
+    $display("FIGURE snoops_per_kcycle %0d", int'(snoops + 0.5));
+    $display("FIGURE cresps_per_kcycle %0d", int'(cresps + 0.5));
+  endtask
+
+  // UNCONTENDED LATENCY
+  // Agents answer in the last cycle of the window. Each stop and rail sends one request into
+  // an idle ring, which must be inserted the cycle after it is taken and answered in cycle 28.
+  task automatic test_latency();
+    int worst = 0;
+    env.answer_delays(WINDOW, WINDOW);
+    for (int r = 0; r < 2; r++)
+      for (int s = 0; s < 8; s++) begin
+        int id = 100 + 8 * r + s;
+        int cycle = env.now + 5;
+        ring_request q;
+        env.schedule(id, s, r, cycle, -1, CMD_PRIVATE, cycle + 1);
+        wait_answered(id, 200);
+        q = env.directed_request(id);
+        if (q == null || !q.done)
+          continue;
+        if (!q.granted)
+          env.error($sformatf("%s not granted in an idle ring", q.name()));
+        if (q.cresp_cycle - q.issue_cycle != 28)
+          env.error($sformatf("%s answered after %0d cycles, expected 28", q.name(), q.cresp_cycle - q.issue_cycle));
+        if (q.cresp_cycle - q.issue_cycle > worst)
+          worst = q.cresp_cycle - q.issue_cycle;
+        if (r == 0 && s == 0)
+          for (int k = 1; k < 8; k++)
+            $display("stop %0d snoop of stop 0 at the output in cycle %0d", k, q.deliv_cycle[k] - q.issue_cycle);
+        wait_cycles(20);
+      end
+    $display("FIGURE uncontended_latency_cycles %0d", worst);
+  endtask
+
+  // CONFLICTS ON ONE LINE
+  // Pair of requests A (stop a) and B (stop b < a) to one line, B taken offset cycles after A,
+  // where the distance d from a to b sets the window edges d - 8, d - 7, d - 1 and d. At d - 8
+  // and d the later request finds the slot taken and is inserted a cycle late.
+  task automatic conflict_pair(input int id, input int rail, input int line, input int stop_a, input int stop_b,
+                               input int edge_index);
+    int d = ring_distance(stop_a, stop_b);
+    int offsets[4] = '{d - 8, d - 7, d - 1, d};
+    int claim_at_b[4] = '{CLAIM_WIN, CLAIM_CROSSING, CLAIM_CROSSING, CLAIM_NONE};
+    int claim_at_a[4] = '{CLAIM_NONE, CLAIM_CROSSING, CLAIM_CROSSING, CLAIM_WIN};
+    int offset = offsets[edge_index];
+    int take_a = env.now + 12;
+    int take_b = take_a + offset;
+    int ins_a = edge_index == 0 ? take_a + 2 : take_a + 1;
+    int ins_b = edge_index == 3 ? take_b + 2 : take_b + 1;
+    ring_request a;
+    ring_request b;
+    env.schedule(id, stop_a, rail, take_a, line, CMD_READ_OWN, ins_a);
+    env.schedule(id + 1, stop_b, rail, take_b, line, CMD_READ_OWN, ins_b);
+    wait_cycles(offset > 0 ? offset + 60 : 60);
+    a = env.directed_first_attempt(id);
+    b = env.directed_first_attempt(id + 1);
+    if (a == null || b == null || !a.done || !b.done) begin
+      env.error($sformatf("conflict pair %0d not answered", id));
+      return;
+    end
+    $display("pair stops %0d/%0d offset %0d: claims %s/%s, granted %0d/%0d", stop_a, stop_b, offset,
+             claim_name(b.qclaim[stop_a]), claim_name(a.qclaim[stop_b]), a.granted, b.granted);
+    if (a.qclaim[stop_b] != claim_at_b[edge_index] || b.qclaim[stop_a] != claim_at_a[edge_index])
+      env.error($sformatf("pair %0d offset %0d: claim at stop %0d %s (expected %s), at stop %0d %s (expected %s)",
+                          id, offset, stop_b, claim_name(a.qclaim[stop_b]), claim_name(claim_at_b[edge_index]),
+                          stop_a, claim_name(b.qclaim[stop_a]), claim_name(claim_at_a[edge_index])));
+    if (a.granted == b.granted)
+      env.error($sformatf("pair %0d offset %0d: exactly one of two crossing requests must win", id, offset));
+    if (a.granted != (edge_index == 3))
+      env.error($sformatf("pair %0d offset %0d: stop %0d granted %0d", id, offset, stop_a, a.granted));
+    wait_granted(id, 600);
+    wait_granted(id + 1, 600);
+    wait_quiet(600);
+  endtask
+
+  task automatic test_conflict();
+    ring_request a;
+    ring_request b;
+    ring_request c;
+    int take;
+    int version;
+    env.answer_delays(3, 3);
+
+    // WINDOW EDGES
+    for (int e = 0; e < 4; e++)
+      conflict_pair(10 + 2 * e, 0, e, 3, 1, e);
+    for (int e = 0; e < 4; e++)
+      conflict_pair(20 + 2 * e, 1, e, 5, 2, e);
+
+    // SHARER UPGRADE STILL QUEUED
+    // Stop 5 holds line 4 shared, and its upgrade is taken the cycle before a read for
+    // ownership from stop 2 passes. The upgrade is inserted a cycle late, its claim is none,
+    // stop 2 wins and stop 5 must drop its copy on the outcome.
+    env.schedule(30, 5, 0, env.now + 5, 4, CMD_READ_SHARED);
+    wait_granted(30, 200);
+    wait_quiet(200);
+    take = env.now + 10;
+    env.schedule(31, 2, 0, take, 4, CMD_READ_OWN, take + 1);
+    env.schedule(32, 5, 0, take + 3, 4, CMD_READ_OWN, take + 5);
+    wait_cycles(60);
+    a = env.directed_first_attempt(31);
+    b = env.directed_first_attempt(32);
+    if (a == null || b == null || !a.done || !b.done)
+      env.error("upgrade case not answered");
+    else begin
+      if (a.qclaim[5] != CLAIM_NONE || !a.granted || b.granted)
+        env.error($sformatf("queued upgrade: claim %s, granted %0d/%0d", claim_name(a.qclaim[5]), a.granted, b.granted));
+      if (env.line_state[5][0][4] != LINE_INVALID)
+        env.error("stop 5 kept line 4 after a granted read for ownership");
+    end
+    wait_granted(32, 600);
+    wait_quiet(600);
+
+    // SHARER UPGRADE WITH ITS LAP COMPLETE
+    env.schedule(33, 5, 0, env.now + 5, 5, CMD_READ_SHARED);
+    wait_granted(33, 200);
+    wait_quiet(200);
+    take = env.now + 10;
+    env.schedule(34, 5, 0, take, 5, CMD_READ_OWN, take + 1);
+    env.schedule(35, 2, 0, take + 8, 5, CMD_READ_OWN, take + 9);
+    wait_cycles(60);
+    a = env.directed_first_attempt(35);
+    b = env.directed_first_attempt(34);
+    if (a == null || b == null || !a.done || !b.done)
+      env.error("completed upgrade case not answered");
+    else begin
+      if (a.qclaim[5] != CLAIM_WIN || a.granted || !b.granted)
+        env.error($sformatf("completed upgrade: claim %s, granted %0d/%0d", claim_name(a.qclaim[5]), a.granted, b.granted));
+      if (env.line_state[5][0][5] != LINE_MODIFIED)
+        env.error("stop 5 lost line 5 although its own upgrade won");
+    end
+    wait_granted(35, 600);
+    wait_quiet(600);
+
+    // DIRTY OWNER AND TWO CROSSING REQUESTERS
+    // Stop 6 owns line 6. Stops 3 and 1 cross, and stop 4 answers retry to stop 1, so both
+    // lose. The owner must keep its data through both retried outcomes.
+    env.schedule(40, 6, 0, env.now + 5, 6, CMD_READ_OWN);
+    wait_granted(40, 200);
+    wait_quiet(200);
+    version = env.line_version[6][0][6];
+    take = env.now + 10;
+    env.override_answer(42, 4, 0, CODE_RETRY, 0, 0);
+    env.schedule(41, 3, 0, take, 6, CMD_READ_OWN, take + 1);
+    env.schedule(42, 1, 0, take - 1, 6, CMD_READ_OWN, take);
+    wait_cycles(80);
+    a = env.directed_first_attempt(41);
+    b = env.directed_first_attempt(42);
+    if (a == null || b == null || !a.done || !b.done)
+      env.error("dirty owner case not answered");
+    else begin
+      if (a.granted || b.granted)
+        env.error($sformatf("dirty owner case: granted %0d/%0d, both must be retried", a.granted, b.granted));
+      if (!a.cresp[10] || a.cresp[13:11] != 3'd6 || !b.cresp[10] || b.cresp[13:11] != 3'd6)
+        env.error("dirty owner case: stop 6 not reported as owner");
+      if (a.ocm_cycle[6] < 0 || b.ocm_cycle[6] < 0)
+        env.error("dirty owner case: outcomes missing at stop 6");
+      else if (env.line_state[6][0][6] != LINE_MODIFIED || env.line_version[6][0][6] != version)
+        env.error("dirty owner case: stop 6 lost its data on a retried outcome");
+    end
+    wait_granted(41, 1000);
+    wait_granted(42, 1000);
+    wait_quiet(600);
+
+    // CLAIM ANSWERED AFTER THE CLAIMED RESPONSE LEFT
+    // Stop 2's own request is answered in cycle 28, while the snoop from stop 6 reaches
+    // stop 2 in cycle 25 and is answered in cycle 30. The claim must still count as a win.
+    env.answer_delays(WINDOW, WINDOW);
+    take = env.now + 10;
+    env.schedule(50, 2, 1, take, 7, CMD_READ_OWN, take + 1);
+    env.schedule(51, 6, 1, take + 20, 7, CMD_READ_OWN, take + 21);
+    wait_cycles(80);
+    a = env.directed_first_attempt(51);
+    b = env.directed_first_attempt(50);
+    if (a == null || b == null || !a.done || !b.done)
+      env.error("late claim case not answered");
+    else begin
+      if (!(a.answer_cycle[2] > b.cresp_cycle && a.answer_claim[2]))
+        env.error($sformatf("late claim case not reached: answer in cycle %0d, own response in cycle %0d",
+                            a.answer_cycle[2], b.cresp_cycle));
+      if (a.qclaim[2] != CLAIM_WIN || a.granted || !b.granted)
+        env.error($sformatf("late claim case: claim %s, granted %0d/%0d", claim_name(a.qclaim[2]), a.granted, b.granted));
+    end
+    wait_granted(51, 1000);
+    wait_quiet(600);
+    env.answer_delays(3, 3);
+
+    // THREE REQUESTERS THAT ALL LOSE
+    // Stops 6, 3 and 1 take requests in cycles T - 5, T - 2 and T. Stop 6 meets a crossing
+    // from stop 3, stop 3 one from stop 1, and stop 1 a win from stop 6. The reissue wait of
+    // 16 * attempt + 4 * stop cycles then spreads them.
+    take = env.now + 15;
+    env.schedule(60, 1, 0, take, 8, CMD_READ_OWN, take + 1);
+    env.schedule(61, 3, 0, take - 2, 8, CMD_READ_OWN, take - 1);
+    env.schedule(62, 6, 0, take - 5, 8, CMD_READ_OWN, take - 4);
+    wait_cycles(70);
+    a = env.directed_first_attempt(60);
+    b = env.directed_first_attempt(61);
+    c = env.directed_first_attempt(62);
+    if (a == null || b == null || c == null || !a.done || !b.done || !c.done)
+      env.error("three requester case not answered");
+    else if (a.granted || b.granted || c.granted)
+      env.error($sformatf("three requester case: granted %0d/%0d/%0d, all must lose", a.granted, b.granted, c.granted));
+    wait_granted(60, 2000);
+    wait_granted(61, 2000);
+    wait_granted(62, 2000);
+    wait_quiet(600);
+    $display("line 8 granted %0d times", env.grants_on_line[0][8]);
+  endtask
+
+  // CREDITS, TIME-OUTS AND A DISABLED STOP
+  task automatic test_credits();
+    ring_request q;
+    int take;
+    int delivered;
+    env.answer_delays(2, 2);
+
+    // Snoop credits withheld at stop 4
+    env.hold_snoop_credit[4][0] = 1;
+    take = env.now + 5;
+    for (int i = 0; i < 7; i++)
+      env.schedule(100 + i, 0, 0, take + 5 * i, -1, CMD_PRIVATE);
+    wait_cycles(150);
+    delivered = 0;
+    for (int i = 0; i < 7; i++) begin
+      q = env.directed_first_attempt(100 + i);
+      if (q == null || !q.done)
+        env.error($sformatf("credit request %0d not answered", i));
+      else begin
+        if (q.deliv_cycle[4] >= 0)
+          delivered++;
+        if (q.granted != (i < CREDITS))
+          env.error($sformatf("credit request %0d granted %0d", i, q.granted));
+      end
+    end
+    if (delivered != CREDITS)
+      env.error($sformatf("stop 4 delivered %0d snoops with %0d credits", delivered, CREDITS));
+    env.hold_snoop_credit[4][0] = 0;
+    wait_quiet(1000);
+
+    // Late, missing and repeated answers
+    env.schedule(110, 1, 0, env.now + 5, -1, CMD_PRIVATE);
+    env.override_answer(110, 2, WINDOW + 1, -1, 0, 0);
+    wait_answered(110, 100);
+    wait_cycles(20);
+    env.schedule(111, 1, 0, env.now + 5, -1, CMD_PRIVATE);
+    env.override_answer(111, 3, -1, -1, 0, 0);
+    wait_answered(111, 100);
+    wait_cycles(20);
+    env.schedule(112, 1, 1, env.now + 5, -1, CMD_PRIVATE);
+    env.override_answer(112, 5, 1, CODE_SHARED, 0, 1);
+    wait_answered(112, 100);
+    q = env.directed_first_attempt(110);
+    if (q != null && (q.granted || !q.cresp[15]))
+      env.error("late answer not taken as a timeout");
+    q = env.directed_first_attempt(111);
+    if (q != null && (q.granted || !q.cresp[15]))
+      env.error("missing answer not taken as a timeout");
+    q = env.directed_first_attempt(112);
+    if (q != null && (!q.granted || !q.cresp[9]))
+      env.error("repeated answer changed the response");
+    wait_quiet(1000);
+
+    // Stop 6 disabled
+    change_snoop_enable(8'hBF);
+    for (int s = 0; s < 8; s++)
+      env.schedule(120 + s, s, 1, env.now + 5 + 4 * s, -1, CMD_PRIVATE);
+    wait_cycles(100);
+    for (int s = 0; s < 8; s++) begin
+      q = env.directed_first_attempt(120 + s);
+      if (q == null || !q.done || !q.granted)
+        env.error($sformatf("request from stop %0d with stop 6 disabled not granted", s));
+    end
+    wait_quiet(600);
+    change_snoop_enable(8'hFF);
+
+    // Response credits withheld at stop 1
+    env.answer_delays(WINDOW, WINDOW);
+    delivered = env.cresp_delivered[1][1];
+    env.hold_cresp_credit[1][1] = 1;
+    env.hot_permille = 0;
+    env.set_traffic(1, 1, 1, env.now + 2);
+    wait_cycles(100);
+    for (int s = 2; s < 8; s++) begin
+      env.schedule(130 + s, s, 1, env.now + 5, -1, CMD_PRIVATE);
+      wait_answered(130 + s, 100);
+      q = env.directed_request(130 + s);
+      if (q != null && q.done && q.cresp_cycle - q.issue_cycle > 30)
+        env.error($sformatf("stop %0d answered after %0d cycles while stop 1 held its responses", s, q.cresp_cycle - q.issue_cycle));
+    end
+    if (env.cresp_delivered[1][1] - delivered != CREDITS)
+      env.error($sformatf("stop 1 delivered %0d combined responses with %0d credits", env.cresp_delivered[1][1] - delivered, CREDITS));
+    env.set_traffic(1, 1, 0, 0);
+    env.hold_cresp_credit[1][1] = 0;
+    wait_quiet(1000);
+  endtask
+
+  // ERROR INJECTION
+  task automatic inject(input int stop, input int rail, input bit presp, input int bit_a, input int bit_b,
+                        input bit control);
+    logic [31:0] value = '0;
+    value[2:0] = 3'(stop);
+    value[3] = rail[0];
+    value[4] = presp;
+    value[11:5] = 7'(bit_a < 0 ? 0 : bit_a);
+    value[12] = bit_a >= 0;
+    value[19:13] = 7'(bit_b < 0 ? 0 : bit_b);
+    value[20] = bit_b >= 0;
+    value[21] = control;
+    apb_write(REG_ERR_INJ, value);
+    apb_write(REG_ERR_INJ_GO, 32'h1);
+    wait_pclk(14);
+  endtask
+
+  task automatic expect_ce(input string name, input int stop, input bit downstream_optional);
+    int ce[8];
+    int timeouts[8];
+    wait_pclk(14);
+    read_counters(ce, timeouts);
+    for (int s = 0; s < 8; s++) begin
+      int delta = ce[s] - ce_base[s];
+      if (s == stop) begin
+        if (delta != 1)
+          env.error($sformatf("%s: CE_COUNT%0d moved by %0d, expected 1", name, s, delta));
+      end
+      else if (delta != 0 && !(downstream_optional && delta == 1))
+        env.error($sformatf("%s: CE_COUNT%0d moved by %0d", name, s, delta));
+      else if (delta != 0)
+        env.note($sformatf("%s: corrected again at stop %0d", name, s));
+    end
+    ce_base = ce;
+  endtask
+
+  // A machine check must set the bit of the stop that received the message. Other stops that
+  // see the same raw message may set theirs too.
+  task automatic expect_machine_check(input string name, input int stop, input bit test_irq);
+    logic [31:0] mchk;
+    wait_pclk(14);
+    apb_read(REG_MCHK_STATUS, mchk);
+    if (!mchk[stop] || mchk[8] || mchk[31:9] != 0)
+      env.error($sformatf("%s: MCHK_STATUS %03h, expected bit %0d", name, mchk, stop));
+    if (test_irq) begin
+      if (apb_irq !== 1'b0)
+        env.error($sformatf("%s: apb_irq high with IRQ_ENABLE clear", name));
+      apb_write(REG_IRQ_ENABLE, 32'h1FF);
+      wait_pclk(14);
+      if (apb_irq !== 1'b1)
+        env.error($sformatf("%s: apb_irq low with MCHK_STATUS %03h enabled", name, mchk));
+      apb_write(REG_MCHK_STATUS, 32'h0);
+      wait_pclk(14);
+      apb_expect(REG_MCHK_STATUS, mchk, "MCHK_STATUS after writing 0");
+    end
+    apb_write(REG_MCHK_STATUS, mchk);
+    wait_pclk(14);
+    apb_expect(REG_MCHK_STATUS, 32'h0, "MCHK_STATUS after clearing");
+    if (apb_irq !== 1'b0)
+      env.error($sformatf("%s: apb_irq still high after clearing", name));
+  endtask
+
+  // A message whose originator, tag or control bits were hit can leave the ring in a state
+  // that only a reset ends, so every machine check is followed by a core reset.
+  task automatic fatal_case(input string name, input int id, input int from_stop, input int rail,
+                            input bit presp, input int bit_a, input int bit_b, input bit control,
+                            input int check_stop, input bit poisoned, input bit test_irq);
+    ring_request q;
+    env.lenient = 1;
+    inject(presp ? (from_stop + 7) % 8 : from_stop, rail, presp, bit_a, bit_b, control);
+    env.mark_directed(id, !poisoned, poisoned);
+    env.schedule(id, from_stop, rail, env.now + 5, -1, CMD_PRIVATE);
+    wait_cycles(128);
+    q = env.directed_request(id);
+    if (poisoned && (q == null || !q.done))
+      env.error($sformatf("%s: no combined response", name));
+    expect_machine_check(name, check_stop, test_irq);
+    core_reset(10);
+    env.lenient = 0;
+    take_baseline();
+  endtask
+
+  task automatic test_errors();
+    ring_request q;
+    env.answer_delays(2, 2);
+    ce_free = 0;
+
+    // Corrected errors
+    inject(2, 0, 0, 40, -1, 0);
+    env.schedule(200, 2, 0, env.now + 5, -1, CMD_PRIVATE);
+    wait_granted(200, 200);
+    expect_ce("request address bit", 3, 1);
+    inject(4, 1, 0, 108, -1, 0);
+    env.schedule(201, 4, 1, env.now + 5, -1, CMD_PRIVATE);
+    wait_granted(201, 200);
+    expect_ce("request check bit", 5, 1);
+    inject(5, 1, 1, 20, -1, 0);
+    env.schedule(202, 6, 1, env.now + 5, -1, CMD_PRIVATE);
+    wait_granted(202, 200);
+    expect_ce("partial response bit", 4, 0);
+    inject(0, 0, 1, 36, -1, 0);
+    env.schedule(203, 1, 0, env.now + 5, -1, CMD_PRIVATE);
+    wait_granted(203, 200);
+    expect_ce("partial response check bit", 7, 0);
+    wait_quiet(300);
+
+    // Agent error bit
+    env.schedule(210, 0, 0, env.now + 5, -1, CMD_PRIVATE);
+    env.override_answer(210, 3, 0, -1, 1, 0);
+    wait_answered(210, 100);
+    q = env.directed_first_attempt(210);
+    if (q != null && (q.granted || !q.cresp[14]))
+      env.error("agent error not merged into the combined response");
+    wait_quiet(300);
+    check_counters();
+
+    // Machine checks
+    ce_free = 0;
+    fatal_case("double request error", 220, 2, 0, 0, 40, 50, 0, 3, 1, 1);
+    fatal_case("double partial response error", 221, 6, 1, 1, 20, 25, 0, 4, 0, 0);
+    fatal_case("request originator bit", 222, 2, 0, 0, REQ_ORIG_LSB, -1, 0, 3, 0, 0);
+    fatal_case("request tag bit", 223, 5, 1, 0, REQ_TAG_LSB + 3, -1, 0, 6, 0, 0);
+    fatal_case("partial response tag bit", 224, 6, 1, 1, PRESP_TAG_LSB + 3, -1, 0, 4, 0, 0);
+    fatal_case("request control parity", 225, 2, 0, 0, -1, -1, 1, 3, 0, 0);
+    fatal_case("partial response control parity", 226, 6, 0, 1, -1, -1, 1, 4, 0, 0);
+    ce_free = 1;
+    timeouts_checked = 1;
+    env.schedule(230, 3, 1, env.now + 5, -1, CMD_PRIVATE);
+    wait_granted(230, 200);
+  endtask
+
+  // RESET OF THE CORE DOMAIN ALONE
+  task automatic test_reset_core();
+    env.hot_permille = 80;
+    change_snoop_enable(8'hEF);
+    regulator_off_ns = 500.0;
+    regulator_on_ns = 200.0;
+    env.all_traffic(1);
+    wait_cycles(1500);
+    timeouts_checked = 0;
+    core_reset(12);
+    if (env.cancelled_at_rise == 0)
+      env.error("a core reset in mid-traffic cancelled no request");
+    wait_cycles(4);
+    if (env.first_after_rise == 0)
+      env.error("no request was issued in the first cycle after agt_ready rose");
+    take_baseline();
+    timeouts_checked = 1;
+    wait_cycles(1500);
+  endtask
+
+  // RESET OF THE APB DOMAIN ALONE
+  task automatic test_reset_apb();
+    env.hot_permille = 80;
+    change_snoop_enable(8'hFB);
+    apb_write(REG_IRQ_ENABLE, 32'h1FF);
+    apb_write(REG_DRAIN_LIMIT, 32'h300);
+    env.all_traffic(1);
+    wait_cycles(1000);
+    ready_dropped = 0;
+
+    // Access during presetn
+    @(posedge pclk);
+    #2.3 presetn = 1'b0;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b1;
+    apb_paddr = REG_SNOOP_EN;
+    apb_pwdata = 32'h0000_0000;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    apb_penable = 1'b1;
+    repeat (4) begin
+      @(negedge pclk);
+      if (apb_pready !== 1'b0)
+        env.error("apb_pready high during presetn");
+    end
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    wait_pclk(3);
+
+    // First access after release
+    #1.9 presetn = 1'b1;
+    apb_expect(REG_SNOOP_EN, 32'hFF, "SNOOP_EN after presetn");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after presetn");
+    apb_expect(REG_DRAIN_LIMIT, 32'h400, "DRAIN_LIMIT after presetn");
+    apb_expect(REG_RING_ID, RING_ID_VALUE, "RING_ID after presetn");
+
+    // The shadows keep stop 2 disabled until the next write.
+    wait_cycles(500);
+    if (ready_dropped)
+      env.error("agt_ready fell during presetn");
+    change_snoop_enable(8'hFF);
+    wait_cycles(800);
+  endtask
+
+  // POWER CYCLES
+  task automatic power_down(input bit drain_clean, output int fall_cycle);
+    bit reached;
+    env.expect_clean_drain = drain_clean;
+    apb_write(REG_PWR_CTRL, 32'h1);
+    wait_ready(1'b0, 400, reached);
+    wait_cycles(1);
+    fall_cycle = env.ready_fall_cycle;
+  endtask
+
+  task automatic wait_supply(input logic level, input int limit);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (pwr_ring_good === level)
+        return;
+    end
+    env.error($sformatf("pwr_ring_good did not reach %b", level));
+  endtask
+
+  task automatic wait_request(input logic level, input int limit);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      if (pwr_ring_req === level)
+        return;
+    end
+    env.error($sformatf("pwr_ring_req did not reach %b", level));
+  endtask
+
+  task automatic test_power();
+    int fall;
+    bit reached;
+    int taken_before;
+    regulator_off_ns = 400.0;
+    regulator_on_ns = 700.0;
+    env.hot_permille = 80;
+    change_snoop_enable(8'hDF);
+    apb_write(REG_IRQ_ENABLE, 32'h100);
+    env.all_traffic(1);
+    wait_cycles(1500);
+
+    // Saturated power-down
+    power_down(1, fall);
+    wait_request(1'b0, 4000);
+    if (env.open_requests() != 0)
+      env.error($sformatf("%0d accepted requests open when the ring supply was released", env.open_requests()));
+    wait_supply(1'b0, 2000);
+    wait_pclk(14);
+    apb_expect(REG_PWR_STATUS, 32'h0, "PWR_STATUS with the ring down");
+    apb_write(REG_PWR_CTRL, 32'h0);
+    wait_ready(1'b1, 4000, reached);
+    wait_pclk(14);
+    apb_expect(REG_PWR_STATUS, 32'h1, "PWR_STATUS with the ring up");
+    wait_cycles(800);
+
+    // Saturated agents send in step, so here one agent a cycle sends, to be sure of a
+    // request in the falling cycle. A request three cycles after the grace is ignored.
+    env.issue_period = 16;
+    wait_cycles(200);
+    taken_before = env.taken_in_fall_cycle;
+    power_down(1, fall);
+    env.schedule(300, 3, 0, fall + GRACE + 3, -1, CMD_PRIVATE, -1, 1);
+    if (env.taken_in_fall_cycle == taken_before)
+      env.error("no request was issued in the cycle agt_ready fell");
+
+    // Power-up while the supply falls
+    wait_request(1'b0, 4000);
+    if (env.open_requests() != 0)
+      env.error($sformatf("%0d accepted requests open when the ring supply was released", env.open_requests()));
+    apb_write(REG_PWR_CTRL, 32'h0);
+    if (pwr_ring_good !== 1'b1)
+      env.note("supply already down when the power-up request arrived");
+    wait_ready(1'b1, 6000, reached);
+    env.issue_period = 0;
+    wait_cycles(600);
+
+    // Back-to-back requests
+    apb_write(REG_PWR_CTRL, 32'h1);
+    apb_write(REG_PWR_CTRL, 32'h0);
+    wait_ready(1'b0, 400, reached);
+    wait_ready(1'b1, 6000, reached);
+    wait_cycles(600);
+
+    // Drain time-out
+    // Stops 0 to 3 keep their response buffers, so the ring cannot go idle. Snoops cut off
+    // by the clamps may then be counted as answer time-outs.
+    timeouts_checked = 0;
+    apb_write(REG_DRAIN_LIMIT, 32'h40);
+    for (int s = 0; s < 4; s++)
+      env.hold_cresp_credit[s][0] = 1;
+    wait_cycles(40);
+    power_down(0, fall);
+    wait_request(1'b0, 4000);
+    for (int s = 0; s < 4; s++)
+      env.hold_cresp_credit[s][0] = 0;
+    wait_pclk(14);
+    apb_expect(REG_MCHK_STATUS, 32'h100, "MCHK_STATUS after a drain time-out");
+    if (apb_irq !== 1'b1)
+      env.error("apb_irq low after an enabled drain time-out");
+    apb_write(REG_MCHK_STATUS, 32'h100);
+    wait_pclk(14);
+    if (apb_irq !== 1'b0)
+      env.error("apb_irq high after clearing the drain time-out");
+    apb_write(REG_PWR_CTRL, 32'h0);
+    wait_ready(1'b1, 6000, reached);
+    wait_cycles(2);
+    env.expect_clean_drain = 1;
+    apb_write(REG_DRAIN_LIMIT, 32'h400);
+    take_baseline();
+    timeouts_checked = 1;
+    wait_cycles(800);
+  endtask
+
+  // REGISTERS
+  task automatic test_regs();
+    logic [11:0] unlisted[7] = '{12'h028, 12'h030, 12'h03C, 12'h080, 12'h100, 12'hFFC, 12'h002};
+    logic [31:0] data;
+    bit busy_seen;
+    bit reached;
+
+    // Reset values
+    wait_pclk(14);
+    apb_expect(REG_RING_ID, RING_ID_VALUE, "RING_ID");
+    apb_expect(REG_PWR_CTRL, 32'h0, "PWR_CTRL");
+    apb_expect(REG_PWR_STATUS, 32'h1, "PWR_STATUS");
+    apb_expect(REG_SNOOP_EN, 32'hFF, "SNOOP_EN");
+    apb_expect(REG_DRAIN_LIMIT, 32'h400, "DRAIN_LIMIT");
+    apb_expect(REG_SETTLE_COUNT, 32'h40, "SETTLE_COUNT");
+    apb_expect(REG_MCHK_STATUS, 32'h0, "MCHK_STATUS");
+    apb_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    apb_expect(REG_ERR_INJ, 32'h0, "ERR_INJ");
+    for (int s = 0; s < 8; s++) begin
+      apb_expect(REG_CE_COUNT + 12'(4 * s), 32'h0, $sformatf("CE_COUNT%0d", s));
+      apb_expect(REG_TIMEOUT_COUNT + 12'(4 * s), 32'h0, $sformatf("TIMEOUT_COUNT%0d", s));
+    end
+
+    // Read and write, reserved bits
+    apb_write(REG_SNOOP_EN, 32'hFFFF_FF5A);
+    apb_expect(REG_SNOOP_EN, 32'h5A, "SNOOP_EN");
+    apb_write(REG_SNOOP_EN, 32'hFF);
+    apb_write(REG_DRAIN_LIMIT, 32'hFFFF_1234);
+    apb_expect(REG_DRAIN_LIMIT, 32'h1234, "DRAIN_LIMIT");
+    apb_write(REG_DRAIN_LIMIT, 32'h400);
+    apb_write(REG_SETTLE_COUNT, 32'hABCD_0052);
+    apb_expect(REG_SETTLE_COUNT, 32'h52, "SETTLE_COUNT");
+    apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(REG_IRQ_ENABLE, 32'h1FF, "IRQ_ENABLE");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_write(REG_ERR_INJ, 32'hFFFF_FFFF);
+    apb_expect(REG_ERR_INJ, 32'h003F_FFFF, "ERR_INJ");
+    apb_write(REG_ERR_INJ, 32'h0);
+    apb_write(REG_PWR_CTRL, 32'hFFFF_FFFE);
+    apb_expect(REG_PWR_CTRL, 32'h0, "PWR_CTRL");
+    apb_read(REG_ERR_INJ_GO, data);
+
+    // Read-only registers
+    apb_write(REG_RING_ID, 32'h0);
+    apb_expect(REG_RING_ID, RING_ID_VALUE, "RING_ID after a write");
+    apb_write(REG_PWR_STATUS, 32'h0);
+    apb_write(REG_CE_COUNT + 12'h4, 32'h55);
+    apb_write(REG_TIMEOUT_COUNT + 12'h1C, 32'h55);
+    wait_pclk(14);
+    apb_expect(REG_PWR_STATUS, 32'h1, "PWR_STATUS after a write");
+    apb_expect(REG_CE_COUNT + 12'h4, 32'h0, "CE_COUNT1 after a write");
+    apb_expect(REG_TIMEOUT_COUNT + 12'h1C, 32'h0, "TIMEOUT_COUNT7 after a write");
+
+    // Unlisted addresses
+    foreach (unlisted[i]) begin
+      apb_read(unlisted[i], data, 1'b1);
+      apb_write(unlisted[i], 32'hFFFF_FFFF, 1'b1);
+    end
+
+    // Power control
+    settle_count = 'h52;
+    apb_write(REG_PWR_CTRL, 32'h1);
+    apb_expect(REG_PWR_CTRL, 32'h1, "PWR_CTRL");
+    busy_seen = 0;
+    for (int i = 0; i < 200; i++) begin
+      apb_read(REG_PWR_STATUS, data);
+      busy_seen |= data[1];
+      if (data == 32'h0)
+        break;
+    end
+    if (data != 32'h0)
+      env.error($sformatf("PWR_STATUS %0h after the power-down", data));
+    apb_write(REG_PWR_CTRL, 32'h0);
+    for (int i = 0; i < 200; i++) begin
+      apb_read(REG_PWR_STATUS, data);
+      busy_seen |= data[1];
+      if (data == 32'h1)
+        break;
+    end
+    if (data != 32'h1)
+      env.error($sformatf("PWR_STATUS %0h after the power-up", data));
+    if (!busy_seen)
+      env.error("PWR_STATUS never showed the sequence busy");
+
+    // Write-one-to-clear on a drain time-out
+    apb_write(REG_DRAIN_LIMIT, 32'h10);
+    env.hold_cresp_credit[0][0] = 1;
+    for (int i = 0; i < CREDITS + 2; i++)
+      env.schedule(400 + i, 0, 0, env.now + 5 + 6 * i, -1, CMD_PRIVATE);
+    wait_cycles(100);
+    env.expect_clean_drain = 0;
+    apb_write(REG_PWR_CTRL, 32'h1);
+    wait_request(1'b0, 4000);
+    env.hold_cresp_credit[0][0] = 0;
+    wait_pclk(14);
+    apb_expect(REG_MCHK_STATUS, 32'h100, "MCHK_STATUS after a drain time-out");
+    if (apb_irq !== 1'b0)
+      env.error("apb_irq high with IRQ_ENABLE clear");
+    apb_write(REG_IRQ_ENABLE, 32'h100);
+    wait_pclk(14);
+    if (apb_irq !== 1'b1)
+      env.error("apb_irq low with the drain time-out enabled");
+    apb_write(REG_MCHK_STATUS, 32'h0FF);
+    wait_pclk(14);
+    apb_expect(REG_MCHK_STATUS, 32'h100, "MCHK_STATUS after writing other bits");
+    apb_write(REG_MCHK_STATUS, 32'h100);
+    wait_pclk(14);
+    apb_expect(REG_MCHK_STATUS, 32'h0, "MCHK_STATUS after clearing");
+    if (apb_irq !== 1'b0)
+      env.error("apb_irq high after clearing");
+    apb_write(REG_PWR_CTRL, 32'h0);
+    wait_ready(1'b1, 4000, reached);
+    wait_cycles(2);
+    env.expect_clean_drain = 1;
+    apb_write(REG_DRAIN_LIMIT, 32'h400);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    take_baseline();
+  endtask
+
+  // MIXED RANDOM TRAFFIC
+  task automatic test_mixed();
+    env.hot_permille = 300;
+    env.retry_permille = 20;
+    env.answer_delays(1, WINDOW);
+    env.all_traffic(1);
+    for (int i = 0; i < 40; i++) begin
+      int s = env.random_range(0, 7);
+      int r = env.random_range(0, 1);
+      bit snoops = env.random_range(0, 1);
+      wait_cycles(env.random_range(50, 150));
+      if (snoops)
+        env.hold_snoop_credit[s][r] = 1;
+      else
+        env.hold_cresp_credit[s][r] = 1;
+      wait_cycles(env.random_range(5, 40));
+      env.hold_snoop_credit[s][r] = 0;
+      env.hold_cresp_credit[s][r] = 0;
+    end
+  endtask
+
+endmodule
