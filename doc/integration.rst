@@ -165,9 +165,15 @@ Known limitations
   recovers it with a power cycle through ``PWR_CTRL``.
 - Combined responses leave in the order in which they complete, not in the
   order of the requests.
-- One agent may have at most ``N_OUT`` = 5 requests outstanding per rail.
-  Alone on the ring it reaches about 5 requests per round trip of 27 cycles
+- One agent may have at most ``N_OUT`` = 6 requests outstanding per rail.
+  Alone on the ring it reaches about 6 requests per round trip of 28 cycles
   on each rail.
+- A request that snoops a new owner after its grant and the old owner before
+  the granted outcome has reached it sees two owners. Its combined response
+  carries the error bit and it is retried (5 times in 23,021 responses of the
+  workload run).
+- The in-flight table keeps no class field, although the requirements list
+  it among the table's contents, because no function of the stop reads it.
 - Configuration writes take effect within 12 ``pclk`` cycles, and status
   reads may lag by as much.
 - Chain 32 is about 2.6 times as long as a stop chain and sets the shift time.
@@ -177,6 +183,8 @@ Open items
 
 - The minimum ``rst_n`` pulse in ``clk`` cycles, which follows from the depth
   of the reset pipeline.
-- Chain lengths and polarity from the stitched netlist.
+- Chain lengths and polarity from the stitched netlist. The stop's four
+  chains hold 1,266, 1,266, 1,266 and 1,265 scan flops, and every stage
+  inverts, because the scan flop has only an inverted output.
 - Figures from the first synthesis and layout, in place of the estimates
   above.

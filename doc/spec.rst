@@ -32,8 +32,10 @@ Level          Supply   Copies Contents
 
 The stop is planned at 24,000 cells and the top at 15,000 cells of its own.
 ``IFT_DEPTH``, the number of in-flight entries per rail, sets the size of the
-stop. It must be a multiple of 8 (see Request rail). We build it at 40, and
-48 also works. Values below 40 lose throughput (see Sizes and margins).
+stop. It must be a multiple of 8 (see Request rail). We build it at 48,
+which brings eight stops and the top nearest the planned 207,000 cells at the
+first synthesis (runs/first-synthesis.rst). Values below 40 lose throughput
+(see Sizes and margins).
 
 Targets
 -------
@@ -218,6 +220,13 @@ Agents follow two rules, which the message model checks:
 - After a retry an agent waits 16 x *attempt* + 4 x *stop* cycles before it
   reissues (*attempt* counts from 1, *stop* is its stop number), so that
   requesters of one line drift apart.
+
+Note that a third request can snoop the new owner after its grant and the
+old owner before the granted outcome has reached it. Both then answer owner,
+the response carries the error bit, and the third request is retried. This
+is no machine check. The workload run met it 5 times in 23,021 combined
+responses. It costs a retry and loses no data, so we keep the rule simple
+and list it among the known limitations.
 
 Partial-response rail
 ---------------------
@@ -559,10 +568,12 @@ marked below.
 Source              Cell area     Outline area  Outline at 2:1
 =================== ============= ============= ============================
 planning estimate   2,800 um2     4,516 um2     95.04 x 47.52 um
-first synthesis     see runs/     see runs/     see runs/
+first synthesis     3,936 um2     6,349 um2     116.32 x 57.78 um
 =================== ============= ============= ============================
 
-The outline area is the cell area over 0.62. At 2:1 the width is the square
+The first synthesis at ``IFT_DEPTH`` = 48 has 5,063 flops and 26,388 cells,
+and its area counts the scan flops (runs/stop-place-01.rst). The outline area
+is the cell area over 0.62. At 2:1 the width is the square
 root of twice that area, 95.04 um or 1,760 sites of 0.054 um, and the height
 47.52 um or 176 rows of 0.27 um.
 
@@ -638,7 +649,8 @@ IFT_DEPTH     N_OUT   8 x N_OUT      Margin over 27  Cycle model
 48            6       48             21              full rate
 ============= ======= ============== =============== ==========================
 
-At 32 the outstanding limit binds before the rails are full, so we build 40.
+At 32 the outstanding limit binds before the rails are full. Both 40 and 48
+reach full rate, and we build 48 for the cell count.
 The cycle model started its agents at different times, the case that first
 lost throughput, and reached full rate only once the originator could reuse
 the partial-response slot that it frees. The sustained workload starts its
