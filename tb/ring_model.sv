@@ -158,6 +158,7 @@ package ring_model_pkg;
     bit cancelled;
     bit exempt;
     bit poisoned;
+    logic [103:0] flips;          // bits an uncorrectable injection flipped, as every snooper must see them
     bit must_ignore;
     bit outcome_waived;
     logic [7:0] enabled;
@@ -181,6 +182,7 @@ package ring_model_pkg;
       cresp_cycle = -1;
       directed_id = -1;
       line = -1;
+      flips = '0;
       foreach (deliv_cycle[s]) begin
         deliv_cycle[s] = -1;
         handle[s] = -1;
@@ -278,6 +280,7 @@ package ring_model_pkg;
     answer_override_t overrides[int];
     bit directed_exempt[int];
     bit directed_poisoned[int];
+    logic [103:0] directed_flips[int];
     pending_handle_t pending_handles[NUM_STOPS][NUM_RAILS][$];
 
     // CREDITS THE STOP HOLDS, AS THE AGENT RETURNS THEM
@@ -492,9 +495,10 @@ package ring_model_pkg;
       directed[stop][rail].push_back(d);
     endfunction
 
-    function void mark_directed(int directed_id, bit exempt, bit poisoned);
+    function void mark_directed(int directed_id, bit exempt, bit poisoned, logic [103:0] flips = '0);
       directed_exempt[directed_id] = exempt;
       directed_poisoned[directed_id] = poisoned;
+      directed_flips[directed_id] = flips;
     endfunction
 
     function ring_request directed_request(int directed_id);
@@ -1014,7 +1018,12 @@ package ring_model_pkg;
         error($sformatf("%s delivered twice at stop %0d", q.name(), s));
         return;
       end
-      if (!q.poisoned && data[100:0] !== q.agent_bits())
+      if (q.poisoned) begin
+        if (data !== ({3'(q.stop), q.agent_bits()} ^ q.flips))
+          error($sformatf("%s uncorrectable snoop at stop %0d carries %026h, expected %026h as sent",
+                          q.name(), s, data, {3'(q.stop), q.agent_bits()} ^ q.flips));
+      end
+      else if (data[100:0] !== q.agent_bits())
         error($sformatf("%s snoop at stop %0d carries %026h, expected %026h", q.name(), s, data[100:0], q.agent_bits()));
       q.deliv_cycle[s] = now;
       q.handle[s] = int'(handle);
@@ -1336,6 +1345,7 @@ package ring_model_pkg;
       if (directed_id >= 0 && directed_exempt.exists(directed_id) && attempt == 0) begin
         q.exempt = directed_exempt[directed_id];
         q.poisoned = directed_poisoned[directed_id];
+        q.flips = directed_flips[directed_id];
       end
       table_by_key[q.key] = q;
       live.push_back(q);

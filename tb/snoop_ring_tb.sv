@@ -40,6 +40,26 @@ module snoop_ring_tb;
     end
   end
 
+  // DRAIN LENGTH
+  int drain_limit = 'h400;
+  int drain_clock = 0;
+  int drain_start = -1;
+  int drain_cycles = -1;                // agt_ready fall to pwr_ring_req fall, last power-down
+  logic drain_ready_prev = 1'b0;
+  logic drain_req_prev = 1'b0;
+
+  always @(posedge clk) begin
+    drain_clock++;
+    if (drain_ready_prev === 1'b1 && agt_ready === 1'b0)
+      drain_start = drain_clock;
+    if (drain_req_prev === 1'b1 && pwr_ring_req === 1'b0 && drain_start >= 0) begin
+      drain_cycles = drain_clock - drain_start;
+      drain_start = -1;
+    end
+    drain_ready_prev = agt_ready;
+    drain_req_prev = pwr_ring_req;
+  end
+
   // COUNTER BASELINES
   int ce_base[8];
   int timeout_base[8];
@@ -593,9 +613,14 @@ module snoop_ring_tb;
                             input bit presp, input int bit_a, input int bit_b, input bit control,
                             input int check_stop, input bit poisoned, input bit test_irq);
     ring_request q;
+    logic [103:0] flips = '0;
     env.lenient = 1;
     inject(presp ? (from_stop + 7) % 8 : from_stop, rail, presp, bit_a, bit_b, control);
-    env.mark_directed(id, !poisoned, poisoned);
+    if (bit_a >= 0 && bit_a < 104)
+      flips[bit_a] = 1'b1;
+    if (bit_b >= 0 && bit_b < 104)
+      flips[bit_b] = 1'b1;
+    env.mark_directed(id, !poisoned, poisoned, flips);
     env.schedule(id, from_stop, rail, env.now + 5, -1, CMD_PRIVATE);
     wait_cycles(128);
     q = env.directed_request(id);
@@ -654,6 +679,52 @@ module snoop_ring_tb;
     timeouts_checked = 1;
     env.schedule(230, 3, 1, env.now + 5, -1, CMD_PRIVATE);
     wait_granted(230, 200);
+
+    sweep_request_bits(1);
+  endtask
+
+  // SINGLE-BIT SWEEP OF THE REQUEST CODE
+  // Every correctable request bit on one rail, with the originator taken in turn. The first
+  // stop after the originator must count each error. The interface does not say whether a
+  // stop forwards the corrected request, so the stops further on may count it again.
+  task automatic sweep_request_bits(input int rail);
+    int first[8] = '{default: 0};
+    int later[8] = '{default: 0};
+    int ce[8];
+    int timeouts[8];
+    int id = 1000;
+    logic [31:0] mchk;
+    ce_free = 0;
+    for (int b = 0; b < 112; b++) begin
+      int origin = b % 8;
+      if (b >= REQ_TAG_LSB && b < REQ_ORIG_LSB + 3)
+        continue;
+      inject(origin, rail, 0, b, -1, 0);
+      env.schedule(id, origin, rail, env.now + 5, -1, CMD_PRIVATE, env.now + 6);
+      id++;
+      first[(origin + 1) % 8]++;
+      for (int k = 2; k < 8; k++)
+        later[(origin + k) % 8]++;
+    end
+    wait_quiet(300);
+    for (int i = 1000; i < id; i++) begin
+      ring_request q = env.directed_first_attempt(i);
+      if (q == null || !q.done || !q.granted)
+        env.error($sformatf("request %0d of the bit sweep not granted", i));
+    end
+    wait_pclk(14);
+    read_counters(ce, timeouts);
+    for (int s = 0; s < 8; s++) begin
+      int delta = ce[s] - ce_base[s];
+      if (delta < first[s] || delta > first[s] + later[s])
+        env.error($sformatf("bit sweep: CE_COUNT%0d moved by %0d, expected %0d to %0d", s, delta, first[s],
+                            first[s] + later[s]));
+    end
+    ce_base = ce;
+    apb_read(REG_MCHK_STATUS, mchk);
+    if (mchk !== 32'h0)
+      env.error($sformatf("bit sweep: MCHK_STATUS reads %03h", mchk));
+    ce_free = 1;
   endtask
 
   // RESET OF THE CORE DOMAIN ALONE
@@ -728,6 +799,7 @@ module snoop_ring_tb;
   task automatic power_down(input bit drain_clean, output int fall_cycle);
     bit reached;
     env.expect_clean_drain = drain_clean;
+    drain_cycles = -1;
     apb_write(REG_PWR_CTRL, 32'h1);
     wait_ready(1'b0, 400, reached);
     wait_cycles(1);
@@ -752,6 +824,20 @@ module snoop_ring_tb;
     env.error($sformatf("pwr_ring_req did not reach %b", level));
   endtask
 
+  // A drain that ends with the ring idle must end before DRAIN_LIMIT and record no time-out.
+  task automatic check_drain(input string name);
+    logic [31:0] mchk;
+    $display("%s: drain of %0d cycles", name, drain_cycles);
+    if (drain_cycles < 0 || drain_cycles >= drain_limit)
+      env.error($sformatf("%s: drain took %0d cycles, DRAIN_LIMIT is %0d", name, drain_cycles, drain_limit));
+    wait_pclk(14);
+    apb_read(REG_MCHK_STATUS, mchk);
+    if (mchk !== 32'h0)
+      env.error($sformatf("%s: MCHK_STATUS reads %03h after a drain that ended idle", name, mchk));
+    if (apb_irq !== 1'b0)
+      env.error($sformatf("%s: apb_irq high after a drain that ended idle", name));
+  endtask
+
   task automatic test_power();
     int fall;
     bit reached;
@@ -764,14 +850,22 @@ module snoop_ring_tb;
     env.all_traffic(1);
     wait_cycles(1500);
 
-    // Saturated power-down
+    // Saturated power-down, stop 3 last
+    // Stop 3 keeps its combined-response credits until 400 cycles into the drain, long after
+    // the other stops have gone idle. The drain must wait for its responses.
+    for (int r = 0; r < 2; r++)
+      env.hold_cresp_credit[3][r] = 1;
     power_down(1, fall);
+    wait_cycles(400);
+    for (int r = 0; r < 2; r++)
+      env.hold_cresp_credit[3][r] = 0;
     wait_request(1'b0, 4000);
     if (env.open_requests() != 0)
       env.error($sformatf("%0d accepted requests open when the ring supply was released", env.open_requests()));
     wait_supply(1'b0, 2000);
     wait_pclk(14);
     apb_expect(REG_PWR_STATUS, 32'h0, "PWR_STATUS with the ring down");
+    check_drain("saturated power-down");
     apb_write(REG_PWR_CTRL, 32'h0);
     wait_ready(1'b1, 4000, reached);
     wait_pclk(14);
@@ -796,14 +890,17 @@ module snoop_ring_tb;
     if (pwr_ring_good !== 1'b1)
       env.note("supply already down when the power-up request arrived");
     wait_ready(1'b1, 6000, reached);
+    check_drain("power-down with a request in the falling cycle");
     env.issue_period = 0;
     wait_cycles(600);
 
     // Back-to-back requests
+    drain_cycles = -1;
     apb_write(REG_PWR_CTRL, 32'h1);
     apb_write(REG_PWR_CTRL, 32'h0);
     wait_ready(1'b0, 400, reached);
     wait_ready(1'b1, 6000, reached);
+    check_drain("back-to-back power requests");
     wait_cycles(600);
 
     // Drain time-out
@@ -897,6 +994,7 @@ module snoop_ring_tb;
 
     // Power control
     settle_count = 'h52;
+    drain_cycles = -1;
     apb_write(REG_PWR_CTRL, 32'h1);
     apb_expect(REG_PWR_CTRL, 32'h1, "PWR_CTRL");
     busy_seen = 0;
@@ -917,6 +1015,7 @@ module snoop_ring_tb;
     end
     if (data != 32'h1)
       env.error($sformatf("PWR_STATUS %0h after the power-up", data));
+    check_drain("power control");
     if (!busy_seen)
       env.error("PWR_STATUS never showed the sequence busy");
 
