@@ -8,6 +8,11 @@ EQUIV_TOOL   = eqcheck
 SYNTH_RUN    = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN      = $(PNR_TOOL) -exit
 
+# OPTIONS OF THE LAYOUT TOOL'S OWN
+# The tree builder takes a bound on skew, without which it spends skew on
+# data paths.
+CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+
 # EQUIVALENCE OF THE PLACED TILE
 # The checker refuses paths through the build link and inputs in its working
 # folder, so it runs in the real folder with its inputs one level below. The
