@@ -11,6 +11,7 @@ CI_TARGETS :=
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+-include checks/checks.mk
 
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
@@ -45,14 +46,18 @@ STOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 endif
 
 vt_tag = $(patsubst %VT,%,$(1))
-STOP_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT), \
-    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+stop_libs = $(foreach vt,$(ASAP7_USE_VT), \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+STOP_LIB_FILES := $(call stop_libs,SS)
+STOP_FAST_LIB_FILES := $(call stop_libs,FF)
 STOP_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+STOP_GDS_FILES := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+PYTHON_EXE ?= python3
 
 STOP_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
     LIB_FILES="$(STOP_LIB_FILES)" LEF_FILES="$(STOP_LEF_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
@@ -70,9 +75,23 @@ STOP_SCAN := $(STOP_DIR)/4_scan.odb
 STOP_PLACED := $(STOP_DIR)/5_place.odb
 STOP_PLACED_DEF := $(STOP_DIR)/5_place.def
 STOP_PLACED_NETLIST := $(STOP_DIR)/5_place.v
+STOP_CTS := $(STOP_DIR)/6_cts.odb
+STOP_GRT := $(STOP_DIR)/7_grt.odb
+STOP_ROUTED := $(STOP_DIR)/8_route.odb
+STOP_FINAL := $(STOP_DIR)/final.odb
+STOP_FINAL_DEF := $(STOP_DIR)/final.def
+STOP_FINAL_NETLIST := $(STOP_DIR)/final.v
+STOP_FINAL_SPEF := $(STOP_DIR)/final.spef
+STOP_GDS := $(STOP_DIR)/final.gds
+STOP_VIEW_DIR := $(STOP_DIR)/views
+STOP_VIEW_LEF := $(STOP_VIEW_DIR)/$(DESIGN_NAME).lef
+STOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(STOP_VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+# Stages from the tree on time the slow and the fast corner in one session.
+STOP_TREE_ENV = FAST_LIB_FILES="$(STOP_FAST_LIB_FILES)"
 
 # RING STOP FLOW
-.PHONY: synth-stop floorplan-stop pdn-stop scan-stop place-stop
+.PHONY: synth-stop floorplan-stop pdn-stop scan-stop place-stop cts-stop grt-stop droute-stop route-stop gds-stop views-stop picture-stop signoff-stop
 synth-stop: $(STOP_NETLIST)
 floorplan-stop: $(STOP_FLOORPLAN)
 pdn-stop: $(STOP_PDN)
@@ -116,6 +135,99 @@ $(STOP_PLACED): $(STOP_DIR)/place.stamp
 	@head -n 3 $(STOP_DIR)/reports/place_timing.rpt
 
 $(STOP_PLACED_DEF) $(STOP_PLACED_NETLIST): $(STOP_PLACED)
+
+cts-stop: $(STOP_CTS)
+
+$(STOP_DIR)/cts.stamp: $(STOP_PLACED) $(STOP_SDC) $(STOP_FLOW)/open.tcl $(STOP_FLOW)/cts.tcl FORCE
+	$(call stamp,$(STOP_FAST_LIB_FILES) $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
+	    $(CTS_TOOL_OPTIONS) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN))
+
+$(STOP_CTS): $(STOP_DIR)/cts.stamp
+	$(call logged,6_cts,env $(STOP_ENV) $(STOP_TREE_ENV) INPUT_DB=$(STOP_PLACED) OUTPUT_DB=$@ \
+	    CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
+	    CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
+	    $(PNR_RUN) $(STOP_FLOW)/cts.tcl)
+	@cat $(STOP_DIR)/reports/cts_latency.rpt $(STOP_DIR)/reports/cts_corners.rpt
+
+grt-stop: $(STOP_GRT)
+
+$(STOP_DIR)/grt.stamp: $(STOP_CTS) $(STOP_FLOW)/grt.tcl FORCE
+	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(ROUTING_LAYER_ADJUSTMENT) \
+	    $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN))
+
+$(STOP_GRT): $(STOP_DIR)/grt.stamp
+	$(call logged,7_grt,env $(STOP_ENV) $(STOP_TREE_ENV) INPUT_DB=$(STOP_CTS) OUTPUT_DB=$@ \
+	    MIN_CLOCK_ROUTING_LAYER=$(MIN_CLOCK_ROUTING_LAYER) ROUTING_LAYER_ADJUSTMENT=$(ROUTING_LAYER_ADJUSTMENT) \
+	    GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) $(PNR_RUN) $(STOP_FLOW)/grt.tcl)
+	@cat $(STOP_DIR)/reports/grt_before_repair.rpt $(STOP_DIR)/reports/grt_corners.rpt
+
+droute-stop: $(STOP_ROUTED)
+
+$(STOP_DIR)/route.stamp: $(STOP_GRT) $(STOP_FLOW)/route.tcl FORCE
+	$(call stamp,$(FILL_CELLS))
+
+$(STOP_ROUTED): $(STOP_DIR)/route.stamp
+	$(call logged,8_route,env $(STOP_ENV) $(STOP_TREE_ENV) INPUT_DB=$(STOP_GRT) OUTPUT_DB=$@ \
+	    MIN_CLOCK_ROUTING_LAYER=$(MIN_CLOCK_ROUTING_LAYER) FILL_CELLS="$(FILL_CELLS)" $(PNR_RUN) $(STOP_FLOW)/route.tcl)
+	@echo "router violations: $$(grep -c '^violation type' $(STOP_DIR)/reports/route_drc.rpt)"
+
+route-stop: $(STOP_FINAL)
+
+$(STOP_DIR)/final.stamp: $(STOP_ROUTED) $(STOP_FLOW)/final.tcl $(STOP_FLOW)/paths.txt FORCE
+	$(call stamp,final)
+
+$(STOP_FINAL): $(STOP_DIR)/final.stamp
+	$(call logged,9_final,env $(STOP_ENV) $(STOP_TREE_ENV) INPUT_DB=$(STOP_ROUTED) OUTPUT_DB=$@ \
+	    OUTPUT_DEF=$(STOP_FINAL_DEF) OUTPUT_NETLIST=$(STOP_FINAL_NETLIST) OUTPUT_SPEF=$(STOP_FINAL_SPEF) \
+	    PATHS_FILE=$(STOP_FLOW)/paths.txt $(PNR_RUN) $(STOP_FLOW)/final.tcl)
+	@cat $(STOP_DIR)/reports/final_latency.rpt $(STOP_DIR)/reports/final_corners_*.rpt
+
+$(STOP_FINAL_DEF) $(STOP_FINAL_NETLIST) $(STOP_FINAL_SPEF): $(STOP_FINAL)
+
+gds-stop: $(STOP_GDS)
+
+$(STOP_DIR)/gds.stamp: $(STOP_FINAL_DEF) $(STOP_FLOW)/stream.py FORCE
+	$(call stamp,$(STOP_GDS_FILES))
+
+$(STOP_GDS): $(STOP_DIR)/gds.stamp
+	$(call logged,11_gds,$(PYTHON_EXE) $(STOP_FLOW)/stream.py --def $(STOP_FINAL_DEF) --top $(DESIGN_NAME) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STOP_LEF_FILES) --gds $(STOP_GDS_FILES) --output $@)
+	@tail -n 1 $(STOP_DIR)/logs/11_gds.log
+
+# Each timing view is written in a session with its corner alone, since with
+# several corners loaded every view gets the slow clock-to-output.
+views-stop: $(STOP_VIEW_LEF) $(STOP_VIEW_LIBS)
+
+$(STOP_DIR)/views.stamp: $(STOP_FINAL) $(STOP_SDC) $(STOP_FLOW)/views.tcl FORCE
+	$(call stamp,$(call stop_libs,TT) $(STOP_FAST_LIB_FILES))
+
+define stop_view
+	$(call logged,10_view_$(1),env $(STOP_ENV) LIB_FILES="$(call stop_libs,$(1))" TIMING_VIEW=1 \
+	    INPUT_DB=$(STOP_FINAL) INPUT_SPEF=$(STOP_FINAL_SPEF) VIEW_NAME=$(DESIGN_NAME)_$(1) \
+	    OUTPUT_LIB=$(STOP_VIEW_DIR)/$(DESIGN_NAME)_$(1).lib $(2) $(PNR_RUN) $(STOP_FLOW)/views.tcl)
+endef
+
+$(STOP_VIEW_LEF) $(STOP_VIEW_LIBS) &: $(STOP_DIR)/views.stamp
+	@mkdir -p $(STOP_VIEW_DIR)
+	$(call stop_view,SS,OUTPUT_LEF=$(STOP_VIEW_LEF))
+	$(call stop_view,TT)
+	$(call stop_view,FF)
+	@grep -c 'PIN ' $(STOP_VIEW_LEF) | sed 's/^/pins in the abstract: /'
+
+# The picture is drawn at 800 pixels and cut to 64 colors, which keeps it
+# near 100 kB.
+picture-stop: runs/$(DESIGN_NAME).png
+
+runs/$(DESIGN_NAME).png: $(STOP_FINAL_DEF) flow/picture.tcl
+	$(call logged,12_picture,env LEF_FILES="$(STOP_LEF_FILES)" DEF_FILE=$(STOP_FINAL_DEF) IMAGE_WIDTH=800 \
+	    OUTPUT_IMAGE=$(STOP_DIR)/$(DESIGN_NAME).png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl)
+	convert $(STOP_DIR)/$(DESIGN_NAME).png -colors 64 PNG8:$@
+	@ls -l $@
+
+# Whole sign-off of the routed tile. It takes most of the machine's memory at
+# more jobs, so it runs alone.
+signoff-stop: $(STOP_FINAL_DEF) $(STOP_GDS)
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out build/signoff_stop
 
 # RING STOP CHECKS
 # The floorplan check must pass on the placed tile and fail on the case with

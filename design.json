@@ -80,7 +80,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/ring_model.sv",
-  "macros": [],
+  "macros": ["ring_stop"],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

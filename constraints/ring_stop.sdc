@@ -30,7 +30,12 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The tile's timing views are written without the input driver, because the
+# timing model would add its delay to every arc and the top drives the pins
+# with its own cells. TIMING_VIEW is set only for that step.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 # A ring output drives the channel to the next stop, up to the U-turn at a row end.
 set_load 25 [get_ports {req_out_* presp_out_*}]

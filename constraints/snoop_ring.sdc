@@ -95,8 +95,17 @@ if {$mode ne "shift"} {
 # SCAN PORTS
 # Scan data and the test controls only matter in shift, and the stop chains
 # run 400 um from the west edge, so these ports take a tenth of the period.
+# Chain 33 holds the pclk flops, so its two ports are timed against pclk.
 set scan_budget [expr {0.1 * $period}]
-set_input_delay {*}$core_side -max $scan_budget [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_side -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core_side -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+set core_scan_inputs [concat [get_ports {scan_en test_mode}] [get_ports -filter {full_name != scan_in[33]} scan_in*]]
+set_input_delay {*}$core_side -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_side -min 0 $core_scan_inputs
+set core_scan_outputs [get_ports -filter {full_name != scan_out[33]} scan_out*]
+set_output_delay {*}$core_side -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_side -min 0 $core_scan_outputs
+
+set apb_scan_budget 1000
+set_input_delay {*}$apb_side -max $apb_scan_budget [get_ports {scan_in[33]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$apb_side -max $apb_scan_budget [get_ports {scan_out[33]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[33]}]

@@ -21,6 +21,15 @@ add_pdn_stripe -grid stop_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid stop_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid stop_grid -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid stop_grid -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
+
+# EDGE STRAPS
+# The regular M5 pattern leaves the rails 4 to 5 um past the last strap of one
+# net at each edge (VDD_RING in the west, VSS in the east), where the ring port
+# buffers draw most. One more strap of that net sits 0.3 um inside each edge.
+set core_width [expr {[[[ord::get_db_block] getCoreArea] dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+add_pdn_stripe -grid stop_grid -layer M5 -width 0.12 -pitch 5.4 -offset 0.3 -number_of_straps 1 -nets VDD_RING
+add_pdn_stripe -grid stop_grid -layer M5 -width 0.12 -pitch 5.4 -offset [expr {$core_width - 0.42}] \
+    -number_of_straps 1 -nets VSS
 add_pdn_connect -grid stop_grid -layers {M1 M2}
 add_pdn_connect -grid stop_grid -layers {M2 M5}
 add_pdn_connect -grid stop_grid -layers {M5 M6}

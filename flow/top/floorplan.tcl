@@ -77,7 +77,7 @@ proc module_area {pattern} {
 set strip_area 0.0
 for {set n 0} {$n < 8} {incr n} {
     set ports [llength [get_ports agt${n}_*]]
-    set area [expr {[module_area u_agent_port$n] + [module_area u_port_clamp$n] + $ports * $port_buffer_area}]
+    set area [expr {[module_area u_agent_port$n] + [module_area u_port_clamp$n] + [module_area u_iso_control$n] + $ports * $port_buffer_area}]
     set strip_area [expr {max($strip_area, $area)}]
 }
 # The middle of the spine holds three boxes side by side: the APB block with
@@ -98,9 +98,16 @@ dict for {name modules} $spine_boxes {
 set stop_spine_modules {u_stop_reset_pipe u_status_clamp u_idle_clamp}
 
 # STRIP AND SPINE HEIGHTS
-# A strip segment spans its stop and one hop channel.
-set hop $::env(HOP_CHANNEL)
-set strip_rows [rows_up [expr {$strip_area * 100.0 / $::env(STRIP_UTILIZATION) / ($stop_width + $hop)}]]
+# A strip segment spans its stop and one hop channel. The row pitch is a
+# whole number of track periods (0.432 um, common to the sites and the M5
+# tracks), so every stop of a row lands on its tracks once the first does, and
+# the hop channel takes what is left. A strip must also hold one M8 pair of
+# VDD and VSS (pdn.tcl).
+set track_period 0.432
+set row_pitch [expr {$track_period * ceil(($stop_width + $::env(HOP_CHANNEL)) / $track_period - 1e-6)}]
+set hop [expr {$row_pitch - $stop_width}]
+set strip_rows [rows_up [expr {$strip_area * 100.0 / $::env(STRIP_UTILIZATION) / $row_pitch}]]
+set strip_rows [expr {max($strip_rows, [rows_up $::env(STRIP_MIN_HEIGHT)])}]
 set strip_height [expr {$strip_rows * $row_height}]
 
 # West-edge pins alternate between M4 and M6, each on every second track, and
@@ -175,7 +182,6 @@ proc track_shift {master orient x y} {
 # large enough for any track shift, only lays the tracks for the search; the
 # final one follows from where the stops land.
 set uturn $::env(UTURN_CHANNEL)
-set row_pitch [expr {$stop_width + $hop}]
 set core_width [expr {[sites_up [expr {2 * $uturn + 4 * $stop_width + 3 * $hop - 2 * $margin + 2 * 0.432}]] * $site_width}]
 set core_height [expr {$strip_rows * 2 + $spine_rows + [rows_up [expr {4 * ($halo + 2.16) + 2 * $stop_height}]]}]
 set core_height [expr {$core_height * $row_height}]
@@ -302,11 +308,11 @@ foreach name [lreverse $west_ports] slot [lrange $west_slots $first [expr {$firs
 }
 
 # REGIONS
-# Agent-port registers and clamps of stop N are fenced in the strip segment over
-# that stop. The APB block, sequencer, shadows, status counters, reset
-# synchronizers and the eight stop clock gates of the clock root take the
-# middle of the spine. Each stop's reset pipeline and status clamps go in the
-# spine under its spine pins.
+# Agent-port registers, clamps and the clamp enable of stop N are fenced in the
+# strip segment over that stop. The APB block, sequencer, shadows, status
+# counters, reset synchronizers and the eight stop clock gates of the clock
+# root take the middle of the spine. Each stop's reset pipeline and status
+# clamps go in the spine under its spine pins.
 proc fence {name box instances} {
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     lassign $box x0 y0 x1 y1
@@ -329,7 +335,7 @@ for {set n 0} {$n < 8} {incr n} {
     } else {
         set strip [list $x0 [dbu $margin] $x1 $south_top]
     }
-    set members [concat [get_cells u_agent_port$n/*] [get_cells u_port_clamp$n/*]]
+    set members [concat [get_cells u_agent_port$n/*] [get_cells u_port_clamp$n/*] [get_cells u_iso_control$n/*]]
     dict set fenced strip$n [fence strip$n $strip $members]
 }
 

@@ -50,9 +50,10 @@ set m9_offset [expr {fmod($bump_x0 - 3.2 - $margin + 10 * $bump_pitch, 10.0)}]
 add_pdn_stripe -grid top -layer M9 -nets {VDD_RING VDD VSS} -width 1.6 -spacing 1.6 -pitch 10.0 -offset $m9_offset
 
 # VIAS
-# Cut pitches keep V6 at its 45 nm spacing and the V8 arrays legal.
+# Cut pitches keep V6 at its 45 nm spacing and the V8 arrays legal. The stacks
+# from the rails to M7 need it too, since their V6 arrays are built at 34 nm.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
