@@ -697,8 +697,9 @@ the port register in the strip.
 Protocol models
 ---------------
 
-Two Murphi models come before the RTL of the rails and the table, and
-``make model`` runs them.
+Two Murphi models check the protocol, and ``make model`` runs them. They were
+written beside the RTL rather than ahead of it. Their contents, reductions,
+results and counterexamples are in the models note (doc/models.rst).
 
 - The message model has three stops on one rail, with the agents' line
   states, claims, outcomes and reissue waits, the slot rules and the
@@ -707,3 +708,23 @@ Two Murphi models come before the RTL of the rails and the table, and
 - The pipeline model is one stop cycle by cycle, with its queue, table, launch
   rule, request records and the agent's four-cycle window, and the four
   same-cycle paths.
+
+Open protocol changes
+---------------------
+
+The models need four rules that this revision does not follow yet. Until the
+RTL and the interface note take them, the ring can leave a modified copy beside
+a shared one in the race of a request that snoops a new owner before the
+granted outcome has reached the old one. The bench sees that race as two owner
+answers (5 of 23,021 combined responses of the workload run), which ends in a
+retry, but the model also finds a silent case.
+
+- The outcome goes once round the whole rail and is removed by its
+  originating stop, which gives it to its own agent.
+- A requester granted a read-for-ownership takes the line modified only when
+  its own outcome has come back.
+- A granted request counts as outstanding for claims until its outcome has
+  come back, so own-request records are kept until then, and an agent must
+  not reuse a tag before that.
+- An answer with a win claim is merged as retry with its owner and shared bits
+  dropped, and two owner answers set the error bit only without a win claim.
