@@ -258,9 +258,22 @@ synth-top floorplan-top place-top:
 	@echo "$@: the snoop_ring flow is not written yet"; exit 1
 endif
 
+signoff-top: $(TOP_FINAL_DEF) $(TOP_GDS)
+	signoff run signoff/snoop_ring.toml -j 4 --out build/signoff_top
+
+# WHOLE SIGN-OFF
+# The tile first, since the top's levels check reads its run. Each level runs
+# alone, then the own checks on the final netlists.
+.PHONY: signoff signoff-top
+signoff:
+	$(MAKE) signoff-stop
+	$(MAKE) signoff-top
+	$(MAKE) checks
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-signoff
 ci-signoff:
-	signoff run signoff/snoop_ring.toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci
+	signoff run signoff/snoop_ring.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
+CI_TARGETS += early-top
 ci: ci-signoff ci-flow $(EQUIV_STOP_TARGET) $(CI_TARGETS)
