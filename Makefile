@@ -276,4 +276,8 @@ ci-signoff:
 	signoff run signoff/snoop_ring.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 CI_TARGETS += early-top
-ci: ci-signoff ci-flow $(EQUIV_STOP_TARGET) $(CI_TARGETS)
+CI_STEPS = ci-signoff ci-flow $(EQUIV_STOP_TARGET) $(CI_TARGETS)
+.PHONY: ci-steps
+ci: $(CI_STEPS)
+ci-steps:
+	@echo $(CI_STEPS)
