@@ -67,6 +67,7 @@ package ring_model_pkg;
   localparam int REQ_ORIG_LSB = 101;
 
   localparam int PRESP_TAG_LSB = 0;
+  localparam int PRESP_ORIG_LSB = 8;
 
   function automatic int ring_distance(int from_stop, int to_stop);
     return (to_stop - from_stop + NUM_STOPS) % NUM_STOPS;
@@ -268,6 +269,8 @@ package ring_model_pkg;
     int answer_delay_max[NUM_STOPS][NUM_RAILS];
     bit hold_snoop_credit[NUM_STOPS][NUM_RAILS];
     bit hold_cresp_credit[NUM_STOPS][NUM_RAILS];
+    int late_answers[NUM_STOPS][NUM_RAILS];     // next snoops answered one cycle after the window
+    int error_answers[NUM_STOPS][NUM_RAILS];    // next snoops answered with the error bit
     int issue_period;             // 0 sends whenever a credit is held, N rotates one agent a cycle
     int hot_permille;
     int retry_permille;
@@ -1039,6 +1042,15 @@ package ring_model_pkg;
       if (o.delay < 0)
         return;
       delay = o.delay > 0 ? o.delay : random_range(answer_delay_min[s][r], answer_delay_max[s][r]);
+
+      // Late answers go only where this stop is not the last snooper. The entry is then held
+      // until the partial response passes, which is after the late answer is taken, so its
+      // handle cannot yet name a newer snoop.
+      if (o.delay == 0 && late_answers[s][r] > 0 && q.stop != (s + 1) % NUM_STOPS) begin
+        late_answers[s][r]--;
+        delay = WINDOW + 1;
+      end
+
       code = CODE_NULL;
       answer = '0;
       if (q.line >= 0) begin
@@ -1061,6 +1073,10 @@ package ring_model_pkg;
         code = o.code;
       answer[1:0] = code[1:0];
       answer[11] = o.error;
+      if (error_answers[s][r] > 0) begin
+        error_answers[s][r]--;
+        answer[11] = 1'b1;
+      end
       plan.cycle = now + delay;
       if (plan.cycle <= last_answer_cycle[s][r])
         plan.cycle = last_answer_cycle[s][r] + 1;
@@ -1078,19 +1094,33 @@ package ring_model_pkg;
       end
     endfunction
 
-    // At most N_OUT own requests per rail from insertion until the combined response is
-    // delivered. A response delivered in the cycle of the insertion is not counted.
+    // At most N_OUT own requests per rail, each from its insertion until its combined response
+    // is delivered and its outcome sent. A request that closes in the cycle of the insertion or
+    // the one after is not counted.
     function void check_outstanding(ring_request q);
       int count = 0;
       foreach (live[i]) begin
         ring_request other = live[i];
         if (other.stop == q.stop && other.rail == q.rail && other.ins_cycle >= 0 && other.ins_cycle <= q.ins_cycle &&
-            !other.cancelled && (!other.done || other.cresp_cycle > q.ins_cycle + 1))
+            !other.cancelled && closing_cycle(other) > q.ins_cycle + 1)
           count++;
       end
       if (count > N_OUT)
         error($sformatf("stop %0d rail %0d had %0d requests outstanding after cycle %0d, at most %0d",
                         q.stop, q.rail, count, q.ins_cycle, N_OUT));
+    endfunction
+
+    // The originator places the outcome in a side band two cycles before the next stop shows
+    // it. An outcome not shown yet is still to be sent.
+    function int closing_cycle(ring_request q);
+      int shown = q.ocm_cycle[(q.stop + 1) % NUM_STOPS];
+      if (!q.done)
+        return now;
+      if (shown >= 0)
+        return shown - 2 > q.cresp_cycle ? shown - 2 : q.cresp_cycle;
+      if (q.outcome_waived || q.exempt || lenient)
+        return q.cresp_cycle;
+      return now;
     endfunction
 
     // PERIODIC CHECKS

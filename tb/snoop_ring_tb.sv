@@ -248,8 +248,11 @@ module snoop_ring_tb;
     snoops = real'(env.window_snoops) / 7.0 * 1000.0 / real'(window);
     cresps = real'(env.window_cresps) * 1000.0 / real'(window);
     $display("window of %0d cycles: %0d snoops, %0d combined responses", window, env.window_snoops, env.window_cresps);
-    $display("FIGURE snoops_per_kcycle %0d", int'(snoops + 0.5));
-    $display("FIGURE cresps_per_kcycle %0d", int'(cresps + 0.5));
+    $display("FIGURE snoops_per_kcycle %0d", int'(snoops));
+    $display("FIGURE cresps_per_kcycle %0d", int'(cresps));
+    if (snoops < 2000.0 || cresps < 2000.0)
+      env.error($sformatf("throughput of %0.1f snoops and %0.1f combined responses per 1000 cycles, at least 2000 required",
+                          snoops, cresps));
   endtask
 
   // UNCONTENDED LATENCY
@@ -280,6 +283,96 @@ module snoop_ring_tb;
         wait_cycles(20);
       end
     $display("FIGURE uncontended_latency_cycles %0d", worst);
+
+    home_slot_phase();
+    sweep_response_bits(0);
+  endtask
+
+  // Insertion seen from the snoops
+  function automatic int inserted_cycle(ring_request q);
+    int cycle = -1;
+    if (q == null || !q.done)
+      return -1;
+    for (int k = 7; k > 0; k--)
+      if (q.deliv_cycle[(q.stop + k) % 8] >= 0)
+        cycle = q.deliv_cycle[(q.stop + k) % 8] - k - 1;    // snoop out at stop O + k in cycle k + 1
+    return cycle;
+  endfunction
+
+  // HOME SLOTS
+  // Each stop in turn takes two requests on both rails in consecutive cycles. The first is
+  // inserted at once into a borrowed slot, and the second, with one request outstanding, only
+  // into the stop's home slot. Home slots pass their stops in the same cycles around the ring
+  // and on both rails, so every second request must go in at one phase of the 8-cycle lap.
+  task automatic home_slot_phase();
+    int phase = -1;
+    for (int s = 0; s < 8; s++) begin
+      int take = env.now + 5;
+      for (int r = 0; r < 2; r++) begin
+        env.schedule(140 + 4 * s + 2 * r, s, r, take, -1, CMD_PRIVATE);
+        env.schedule(141 + 4 * s + 2 * r, s, r, take + 1, -1, CMD_PRIVATE);
+      end
+      wait_cycles(50);
+      for (int r = 0; r < 2; r++) begin
+        int first = inserted_cycle(env.directed_first_attempt(140 + 4 * s + 2 * r));
+        int second = inserted_cycle(env.directed_first_attempt(141 + 4 * s + 2 * r));
+        if (first < 0 || second < 0) begin
+          env.error($sformatf("home slot case of stop %0d rail %0d not answered", s, r));
+          continue;
+        end
+        if (first != take + 1)
+          env.error($sformatf("stop %0d rail %0d inserted into an idle ring in cycle %0d, expected %0d", s, r,
+                              first, take + 1));
+        if (second < take + 2 || second >= take + 2 + LAP)
+          env.error($sformatf("stop %0d rail %0d waited %0d cycles for its home slot", s, r, second - take - 2));
+        if (phase < 0)
+          phase = second % LAP;
+        else if (second % LAP != phase)
+          env.error($sformatf("stop %0d rail %0d inserted at phase %0d of the lap, home slots pass at phase %0d",
+                              s, r, second % LAP, phase));
+      end
+      wait_quiet(200);
+    end
+  endtask
+
+  // SINGLE-BIT SWEEP OF THE PARTIAL RESPONSE CODE
+  // Every bit outside the tag and originator, flipped by the last snooper with the originator
+  // taken in turn. The next stop corrects and counts it, and makes new check bits, so no other
+  // stop counts it and the response still arrives in cycle 28.
+  task automatic sweep_response_bits(input int rail);
+    int expected[8] = '{default: 0};
+    int ce[8];
+    int timeouts[8];
+    int id = 1200;
+    logic [31:0] mchk;
+    ce_free = 0;
+    for (int b = PRESP_ORIG_LSB + 3; b < 40; b++) begin
+      int origin = b % 8;
+      inject((origin + 7) % 8, rail, 1, b, -1, 0);
+      env.schedule(id, origin, rail, env.now + 5, -1, CMD_PRIVATE, env.now + 6);
+      expected[(origin + 6) % 8]++;
+      id++;
+    end
+    wait_quiet(300);
+    for (int i = 1200; i < id; i++) begin
+      ring_request q = env.directed_first_attempt(i);
+      if (q == null || !q.done || !q.granted)
+        env.error($sformatf("request %0d of the partial response sweep not granted", i));
+      else if (q.cresp_cycle - q.issue_cycle != 28)
+        env.error($sformatf("%s of the partial response sweep answered after %0d cycles, expected 28",
+                            q.name(), q.cresp_cycle - q.issue_cycle));
+    end
+    wait_pclk(14);
+    read_counters(ce, timeouts);
+    for (int s = 0; s < 8; s++)
+      if (ce[s] - ce_base[s] != expected[s])
+        env.error($sformatf("partial response sweep: CE_COUNT%0d moved by %0d, expected %0d", s, ce[s] - ce_base[s],
+                            expected[s]));
+    ce_base = ce;
+    apb_read(REG_MCHK_STATUS, mchk);
+    if (mchk !== 32'h0)
+      env.error($sformatf("partial response sweep: MCHK_STATUS reads %03h", mchk));
+    ce_free = 1;
   endtask
 
   // CONFLICTS ON ONE LINE
@@ -543,6 +636,58 @@ module snoop_ring_tb;
     env.set_traffic(1, 1, 0, 0);
     env.hold_cresp_credit[1][1] = 0;
     wait_quiet(1000);
+
+    // Missing and late answers at the last snooper
+    // Stop 0 is the last snooper of stop 1 and stop 5 that of stop 6. The ring is otherwise
+    // idle, so the late answer cannot meet a newer snoop under its handle.
+    env.answer_delays(2, 2);
+    for (int r = 0; r < 2; r++) begin
+      env.schedule(150 + 2 * r, 1, r, env.now + 5, -1, CMD_PRIVATE);
+      env.override_answer(150 + 2 * r, 0, -1, -1, 0, 0);
+      wait_answered(150 + 2 * r, 100);
+      wait_cycles(20);
+      env.schedule(151 + 2 * r, 6, r, env.now + 5, -1, CMD_PRIVATE);
+      env.override_answer(151 + 2 * r, 5, WINDOW + 1, -1, 0, 0);
+      wait_answered(151 + 2 * r, 100);
+      wait_cycles(20);
+    end
+    for (int i = 150; i < 154; i++) begin
+      q = env.directed_first_attempt(i);
+      if (q != null && (q.granted || !q.cresp[15] || q.cresp[10]))
+        env.error($sformatf("%s: no answer from the last snooper in the window, but granted %0d timeout %0d owner %0d",
+                            q.name(), q.granted, q.cresp[15], q.cresp[10]));
+    end
+    wait_quiet(1000);
+    answers_at_every_handle();
+  endtask
+
+  // ANSWERS AT EVERY HANDLE
+  // On both rails stop 2 answers one cycle after the window and stop 5 sets the error bit, for
+  // more snoops than the table has entries, so that these answers reach every handle that the
+  // stops give out. Only stops 0, 1, 4 and 7 send, so neither stop is ever the last snooper.
+  // Each of these requests is retried until the two agents answer normally again.
+  task automatic answers_at_every_handle();
+    int senders[4] = '{0, 1, 4, 7};
+    bit finished = 0;
+    env.hot_permille = 0;
+    env.answer_delays(1, WINDOW);
+    for (int r = 0; r < 2; r++) begin
+      env.late_answers[2][r] = IFT_DEPTH + 8;
+      env.error_answers[5][r] = IFT_DEPTH + 8;
+      foreach (senders[i])
+        env.set_traffic(senders[i], r, 1, env.now + 2);
+    end
+    for (int i = 0; i < 1000 && !finished; i++) begin
+      wait_cycles(1);
+      finished = 1;
+      for (int r = 0; r < 2; r++)
+        if (env.late_answers[2][r] != 0 || env.error_answers[5][r] != 0)
+          finished = 0;
+    end
+    if (!finished)
+      env.error("stops 2 and 5 did not see enough snoops for every handle");
+    env.all_traffic(0);
+    wait_quiet(2000);
   endtask
 
   // ERROR INJECTION
@@ -745,6 +890,12 @@ module snoop_ring_tb;
     take_baseline();
     timeouts_checked = 1;
     wait_cycles(1500);
+
+    // Home slots after the reset
+    env.all_traffic(0);
+    wait_quiet(RESPONSE_BOUND);
+    env.answer_delays(1, WINDOW);
+    home_slot_phase();
   endtask
 
   // RESET OF THE APB DOMAIN ALONE
@@ -1073,6 +1224,15 @@ module snoop_ring_tb;
       env.hold_snoop_credit[s][r] = 0;
       env.hold_cresp_credit[s][r] = 0;
     end
+
+    // Clock gates held open
+    // With scan_en low, test_mode only holds the clamps released, the stop clocks running and
+    // pwr_ring_req high, as a running ring has them anyway, so the traffic must not change.
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(400);
+    @(negedge clk);
+    test_mode = 1'b0;
   endtask
 
 endmodule
