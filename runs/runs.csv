@@ -11,3 +11,11 @@ top-early-01,early,,,,,,,8b56607
 stop-place-01,place,-17.6,-524.6,5.7,,,4230.0,dc5785d
 stop-place-02,place,28.9,0.0,18.0,,,4230.0,dc5785d
 stop-early-01,early,,,,,,,dc5785d
+stop-cts-01,cts,-9.3,-107.9,5.1,,,,19b3323
+stop-route-01,route,11.9,0.0,5.0,0,0,4442.0,19b3323
+stop-route-02,route,-14.2,-103.9,4.3,0,0,,19b3323
+stop-route-03,route,2.1,0.0,5.1,0,0,4439.0,19b3323
+stop-signoff-01,signoff,29.0,0.0,5.0,0,0,4439.0,19b3323
+stop-route-04,route,-12.2,-114.6,4.8,0,0,,19b3323
+stop-route-05,route,0.2,0.0,4.8,0,0,4463.0,33bcfb8
+stop-signoff-02,signoff,29.9,0.0,4.8,0,0,4463.0,33bcfb8

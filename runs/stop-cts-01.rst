@@ -53,16 +53,16 @@ hold at FF (ps)                 5.1         5.2
 =============================== =========== ===========
 
 The top drives the tile's clock pin early by the insertion delay of the
-routed tile. Sign-off measured it on the final layout (stop-route-03), as the
-mean arrival at the registers.
+routed tile. Sign-off measured it on the signed-off layout (stop-signoff-02),
+as the mean arrival at the registers.
 
 ============ ============ =====================================
 Corner       Mean arrival Port register furthest from the mean
 ============ ============ =====================================
-SS           190.3 ps     6.4 ps
-TT           133.9 ps     5.8 ps
-FF           102.8 ps     5.1 ps
+SS           191.6 ps     6.6 ps
+TT           134.9 ps     5.8 ps
+FF           103.6 ps     5.2 ps
 ============ ============ =====================================
 
-The skew between registers joined by a path is 10.6 ps at SS, and the
-largest clock slew at a register is 27.5 ps at TT, against 60 ps.
+The skew between registers joined by a path is 11.2 ps at SS, and the
+largest clock slew at a register is 27.1 ps at TT, against 60 ps.

@@ -19,8 +19,9 @@ routing) failed on one port::
     PASS  clocks       10 of 10 items passed, 1006 s
 
 After placement ``req_in_data[213]`` drove only its port buffer
-(``rebuffer1292``). Setup repair behind the tree rebuffered the port's loads
-and hung two gates straight on the port net, next to that buffer. Sign-off
+(``rebuffer1292``). One of the setup repairs after the tree rebuffered the
+port's loads and hung two gates straight on the port net, next to that
+buffer. Sign-off
 wants a buffer between every switching port and the logic, so the flow now
 holds every port net but the clock's from the tree on (``PORT NETS`` in
 ``flow/ring_stop/cts.tcl``). Repair can still size the port buffers, and did

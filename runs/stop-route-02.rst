@@ -13,16 +13,16 @@ SS in the final report, on the partial-response outputs::
 
 The path itself is short (three cells), but its output buffer and inverter
 were left small. Each stage's repair worked against the reference register
-chosen when the stage began, and the register chosen again after legalization
-gave the ring outputs up to 22 ps less (stop-cts-01). Holding the port nets did not stop repair from sizing
-the port buffers, but it started the repair from another place, which this
-time left the outputs short.
+chosen before it, and the register chosen again after legalization gave the
+ring outputs up to 22 ps less (stop-cts-01). Holding the port nets did not
+stop repair from sizing the port buffers, but it started the repair from
+another place, which this time left the outputs short.
 
 We raised the setup margin of the repair behind the tree from 10 to 25 ps and
 that on the global routes from 5 to 20 ps (``CTS_SETUP_MARGIN`` and
 ``GRT_SETUP_MARGIN`` in ``flow/ring_stop/config.mk``). Repair then sized the
-output paths up and the final report met setup (stop-route-03), for 3 um2
-less cell area than stop-route-01.
+output paths up and the final report met setup (stop-route-03), with 3 um2
+less design area than stop-route-01.
 
 ================================ ========== ========== ==========
 WNS at SS, func (ps)             route-01   route-02   route-03

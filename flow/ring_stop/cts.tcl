@@ -18,8 +18,8 @@ estimate_parasitics -placement
 
 # TREE
 # The tree builder spends skew on data paths unless it is bounded, and
-# sign-off wants every port register within 30 ps of the mean arrival. The
-# bound is CTS_MAX_SKEW, passed in the tool's own options (CTS_TOOL_OPTIONS).
+# sign-off holds every port register close to the mean arrival. The bound is
+# CTS_MAX_SKEW, passed in the tool's own options (CTS_TOOL_OPTIONS).
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
