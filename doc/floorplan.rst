@@ -216,27 +216,30 @@ reads each stop's insertion delay from the clock tree path arcs of its timing
 model (about 185 ps at SS and 100 ps at FF) and drives the stop's clock pin
 that much earlier than the top's registers, so the stop registers and the
 top's agent-port registers see the same arrival. At SS the top's registers
-sit about 455 ps after the clock port, and the stop clock pins about 285 ps.
+sit about 465 ps after the clock port, and the stop clock pins about 285 ps.
 
 ========================================= =========== ==========
 Figure (routed, extracted), ps            SS          FF
 ========================================= =========== ==========
-mean arrival, agent-port registers        456.2       256.8
-agent-port registers against their mean   -16.8..11.1 -5.0..4.8
-stop registers against that mean          7.4..14.8   0.6..10.1
+mean arrival, agent-port registers        463.7       258.5
+agent-port registers against their mean   -9.8..10.6  -5.3..6.2
+stop registers against that mean          4.5..10.9   4.2..7.2
 ========================================= =========== ==========
 
 In shift both clocks run at 100 MHz in phase and are timed together. The pclk
 tree alone reaches its registers about 220 ps after its port, 300 ps before
 the clk registers, and every pclk to clk path of the configuration handshake
 then missed hold in shift by up to 224 ps. Buffers ahead of the pclk tree
-(eight BUFx4 at the west end of the spine) bring its registers to the mean clk
-arrival at SS.
+(eight BUFx4 at the west end of the spine) bring its registers to 30 ps or
+less before the mean clk arrival at SS. They are left a little early because
+the clk to pclk paths of the status snapshot are shorter than the pclk to clk
+paths of the handshake. At FF the two directions then keep 8 and 100 ps of
+hold slack in shift.
 
 Every agent input is budgeted from the mean register arrival with no delay at
 all, so with the derates it needs about 40 ps of hold padding at FF. Hold
 repair may use the kit's hold buffers (HB1 to HB4), which the flow otherwise
-bars as weak cells, and about 7,700 of the top's 26,400 cells are such
+bars as weak cells, and about 7,400 of the top's 26,500 cells are such
 buffers, most of them on the agent inputs.
 
 Power grid
@@ -251,17 +254,28 @@ Layer   Nets                   Width (um) Pitch (um)    Where
 M1, M2  VDD, VSS               0.018      rails         strips and spine
 M6      VDD_RING, VSS          stop pins  stop's own    in the stops
 M7      VDD_RING, VSS, VDD     0.544      5.4 per set   whole die
-M8      VDD_RING, VSS          1.6        8.0 per pair  over each stop row, 7 pairs
+M8      VDD_RING, VSS          2.0        6.0 per pair  over each stop row, 9 pairs
 M8      VDD, VSS               0.96       3.0 per pair  over the strips (1 pair
                                                         each) and spine (3 pairs)
-M9      VDD_RING, VDD, VSS     1.6        10.0 per set  whole die
+M9      VDD_RING, VDD, VSS     2.3        10.0 per set  whole die
 ======= ====================== ========== ============= ===========================
 
 Each M7 strap meets its own net below: VDD_RING and VSS on the stops' M6
 straps, VDD and VSS on the rails of the strips and the spine, which join M7
 through via stacks. M8 straps are 1 um apart where they are 1 um wide or
-more, and 0.5 um apart below that. The M6 to M7 vias use a cut pitch of
-0.078 um and the M8 to M9 vias 0.114 um.
+more, and 0.5 um apart below that. M8 is at its widest (2 um) and densest
+(6 um pitch) over the stops. The three M9 straps of a set share its 10 um
+evenly and stand 1.03 um apart, since wires as long as the die need 1 um.
+All via arrays from M6 up to M7, and the stacks from the rails to M7, use a cut
+pitch of 0.078 um (V6 spacing), and the M8 to M9 vias 0.114 um.
+
+The grid was first drawn with 1.6 um straps on M8 (8 um pitch) and M9, and
+with one feed point per strap under a bump. Each stop draws 11.9 mW from
+VDD_RING in the sustained workload, and sign-off measured 3.11% of drop on
+VDD_RING and 2.23% on VSS, at the middle of the lower stops, against the 2.0%
+that the specification gives the top. The wider straps and the feed points
+along each pad (see Bumps) bring an OpenROAD analysis of the same grid to
+1.46% on VDD_RING.
 
 Bumps
 -----
@@ -274,14 +288,15 @@ The bump array has a 50 um pitch and pads of 16 um, so a pad centre must lie
 * the bump in column i and row j is on net (i + j) mod 3 of VDD_RING, VDD, VSS
 
 Each M9 set is placed so that its VDD strap lies under the centre of each bump
-column, with VDD_RING 3.2 um to the west and VSS 3.2 um to the east. A pad
-then covers two M9 straps of VDD_RING (x - 3.2 and x + 6.8), one of VDD (x)
-and two of VSS (x + 3.2 and x - 6.8). These are the feed points of the drop
-analysis: 20 for VDD_RING, 10 for VDD and 20 for VSS. The floorplan stage
-writes them as a ``[power]`` table (``power_sources.toml``) and the bump list
-(``bumps.rpt``) into its report folder, from the straps as built
-(``flow/top/bumps.tcl``), and the sign-off configuration carries the same
-points.
+column, with VDD_RING 3.33 um to the west and VSS 3.33 um to the east. A pad
+then covers two M9 straps of VDD_RING (x - 3.33 and x + 6.67), one of VDD (x)
+and two of VSS (x + 3.33 and x - 6.67). A pad joins each of these straps over
+the 16 um that it covers, so the drop analysis feeds every such strap at five
+points, 3.2 um apart, along the pad: 100 points for VDD_RING, 50 for VDD and
+100 for VSS. The floorplan stage writes them as a ``[power]`` table
+(``power_sources.toml``) and the bump list (``bumps.rpt``) into its report
+folder, from the straps as built (``flow/top/bumps.tcl``), and the sign-off
+configuration carries the same points.
 
 Earlier outlines
 ----------------

@@ -157,14 +157,16 @@ $(TOP_FINAL): $(TOP_BUILD)/final.stamp
 	    $(PNR_RUN) $(TOP_FLOW)/final.tcl)
 	@cat $(TOP_BUILD)/reports/final_corners_*.rpt $(TOP_BUILD)/reports/final_skew.rpt
 
-$(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF): $(TOP_FINAL)
+# The empty recipe has make look at these files again once the stage has run,
+# so that the GDS follows a new DEF.
+$(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF): $(TOP_FINAL) ;
 
 # GDS
 # The routed top is streamed with the kit's layer map, and the kit's cells and
 # the tile's own GDS fill in the cells that the DEF only places.
 gds-top: $(TOP_GDS)
 
-$(TOP_GDS): $(TOP_FINAL_DEF) $(STOP_GDS) $(STOP_LEF) $(TOP_FLOW)/gds.py
+$(TOP_GDS): $(TOP_FINAL) $(TOP_FINAL_DEF) $(STOP_GDS) $(STOP_LEF) $(TOP_FLOW)/gds.py
 	$(call top_logged,10_gds,env TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    LEF_FILES="$(TOP_LEF_FILES)" GDS_FILES="$(TOP_KIT_GDS_FILES) $(STOP_GDS)" \
 	    INPUT_DEF=$(TOP_FINAL_DEF) OUTPUT_GDS=$@ $(PYTHON_EXE) $(TOP_FLOW)/gds.py)

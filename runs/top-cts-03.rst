@@ -26,3 +26,8 @@ SS                         -224.1           41.4
 FF                         -129.0           11.3
 TNS at SS                  -16153.6         0.0
 ========================== ================ ================
+
+A later build (after the grid change of top-signoff-02) ended with only
+2.7 ps of shift hold at FF, on the clk to pclk paths of the status snapshot,
+while the pclk to clk paths kept 100 ps. The pclk registers now aim 30 ps
+before the mean clk arrival (``PCLK_LEAD``), which gave 8.3 ps and 100.2 ps.

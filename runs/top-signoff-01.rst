@@ -22,15 +22,15 @@ M2 rails to the M7 straps, whose V6 arrays the grid generator builds at
 stacks now get the same one. All other markers were in rules that stock
 blocks break too.
 
-================================== ============== ==============
-Figure                             partial run    after the fix
-================================== ============== ==============
-setup at SS, func (ps)             52.6           see signoff-02
-hold at FF (ps)                    11.3
-clock skew (ps)                    30.2
-port skew (ps)                     15.2
-V6.S markers in 140 windows        21,352         0 in the DEF's via arrays
-================================== ============== ==============
+========================== ============ =================
+Figure                     partial run  whole run (02)
+========================== ============ =================
+setup at SS, func (ps)     52.6         60.0
+hold at FF (ps)            11.3         10.4
+clock skew (ps)            30.2         36.5
+port skew (ps)             15.2         21.2
+V6.S markers (140 windows) 21,352       0
+========================== ============ =================
 
 The DRC pass took 49 minutes for 140 of the die's 700 windows, with two jobs
 beside the tile's own sign-off.

@@ -1,6 +1,8 @@
 # BUMP ARRAY
 # Bumps repeat VDD_RING, VDD and VSS along a row, and each row starts one net
-# later than the row below. A bump feeds every M9 strap of its net under its pad.
+# later than the row below. A bump feeds every M9 strap of its net under its
+# pad, over the whole length that the pad covers, so each such strap gets feed
+# points every 3.2 um along the pad.
 set bump_nets {VDD_RING VDD VSS}
 set m9_straps {}
 foreach net $bump_nets {
@@ -24,7 +26,9 @@ for {set row 0} {$row < $bump_rows} {incr row} {
         foreach strap [dict get $m9_straps $net] {
             lassign $strap strap_x low high
             if {abs($strap_x - $x) <= $bump_pad / 2 && $y >= $low && $y <= $high} {
-                dict lappend feed_points $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+                foreach step {-2 -1 0 1 2} {
+                    dict lappend feed_points $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + 3.2 * $step}]]
+                }
                 incr points
             }
         }
@@ -43,6 +47,6 @@ foreach net $bump_nets {
 close $sources
 
 set bumps [open $::env(REPORT_DIR)/bumps.rpt w]
-puts $bumps "row column net x_um y_um feed_points"
+puts $bumps "row column net x_um y_um straps"
 puts $bumps [join $bump_table \n]
 close $bumps

@@ -46,10 +46,12 @@ read_constraints
 
 # PCLK DELAY
 # In shift both clocks run in phase and are timed together, so buffers ahead
-# of the pclk tree bring its registers to the mean clk arrival at SS. Without
-# them every pclk to clk path of the configuration handshake misses hold in
-# shift by the difference of the two trees.
-set target [mean_clock_arrival clk slow]
+# of the pclk tree bring its registers close to the mean clk arrival at SS.
+# Without them every pclk to clk path of the configuration handshake misses
+# hold in shift by the difference of the two trees. The pclk registers are
+# left PCLK_LEAD early, since the clk to pclk paths of the status snapshot are
+# the shorter ones.
+set target [expr {[mean_clock_arrival clk slow] - $::env(PCLK_LEAD)}]
 set pclk_box [[$block findBTerm pclk] getBBox]
 set pin_y [expr {([$pclk_box yMin] + [$pclk_box yMax]) / 2}]
 set spine_x 1e12
@@ -73,7 +75,7 @@ while {[expr {$target - [mean_clock_arrival pclk slow]}] > $::env(PCLK_DELAY_STE
 }
 set report [open $::env(REPORT_DIR)/cts_pclk.rpt w]
 puts $report "pclk_delay_buffers $delay_buffers"
-puts $report [format "clk_mean_slow_ps %.1f" $target]
+puts $report [format "clk_mean_slow_ps %.1f" [mean_clock_arrival clk slow]]
 puts $report [format "pclk_mean_slow_ps %.1f" [mean_clock_arrival pclk slow]]
 close $report
 detailed_placement

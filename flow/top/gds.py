@@ -15,9 +15,9 @@ for path in os.environ["GDS_FILES"].split():
 
 # ROUTED TOP
 # The DEF is read with the platform's layer map and LEF files, which are given
-# by absolute path because the reader looks for them from the DEF's folder. Every cell that
-# the DEF places is taken from the library above by its LEF FOREIGN name, and
-# the run stops if one is missing, since its LEF outline would stand in for it.
+# by absolute path because the reader looks for them from the DEF's folder.
+# Every cell that the DEF places is taken from the library above by its LEF
+# FOREIGN name, and the run stops if one is missing.
 technology = db.Technology()
 technology.load(os.environ["TECH_FILE"])
 reader = technology.load_layout_options

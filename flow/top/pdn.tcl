@@ -31,23 +31,26 @@ proc m8_band {nets low high width pitch} {
 }
 
 m8_band {VDD VSS} $margin [um $south_top] 0.96 3.0
-m8_band {VDD_RING VSS} [um $lower_y] [um [expr {$lower_y + [dbu $stop_height]}]] 1.6 8.0
+m8_band {VDD_RING VSS} [um $lower_y] [um [expr {$lower_y + [dbu $stop_height]}]] $::env(M8_STOP_WIDTH) $::env(M8_STOP_PITCH)
 m8_band {VDD VSS} [um $spine_y] [um [expr {$spine_y + [dbu $spine_height]}]] 0.96 3.0
-m8_band {VDD_RING VSS} [um $upper_y] [um [expr {$upper_y + [dbu $stop_height]}]] 1.6 8.0
+m8_band {VDD_RING VSS} [um $upper_y] [um [expr {$upper_y + [dbu $stop_height]}]] $::env(M8_STOP_WIDTH) $::env(M8_STOP_PITCH)
 m8_band {VDD VSS} [um $north_y] [um $core_top] 0.96 3.0
 
 # M9 AND BUMPS
 # M9 sets of VDD_RING, VDD and VSS repeat every 10 um, five to a bump pitch,
 # with a VDD strap under the centre of each bump column, so every bump finds
-# its own net within its pad.
+# its own net within its pad. The three straps of a set share the 10 um
+# evenly, 1 um apart, since long M9 wires need that much.
 set bump_pitch $::env(BUMP_PITCH)
 set bump_pad $::env(BUMP_PAD)
 set bump_columns [expr {int(floor(($die_width - $bump_pad) / $bump_pitch)) + 1}]
 set bump_rows [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
-set m9_offset [expr {fmod($bump_x0 - 3.2 - $margin + 10 * $bump_pitch, 10.0)}]
-add_pdn_stripe -grid top -layer M9 -nets {VDD_RING VDD VSS} -width 1.6 -spacing 1.6 -pitch 10.0 -offset $m9_offset
+set m9_width $::env(M9_WIDTH)
+set m9_gap [expr {10.0 / 3 - $m9_width}]
+set m9_offset [expr {fmod($bump_x0 - 10.0 / 3 - $margin + 10 * $bump_pitch, 10.0)}]
+add_pdn_stripe -grid top -layer M9 -nets {VDD_RING VDD VSS} -width $m9_width -spacing $m9_gap -pitch 10.0 -offset $m9_offset
 
 # VIAS
 # Cut pitches keep V6 at its 45 nm spacing and the V8 arrays legal. The stacks
