@@ -19,3 +19,8 @@ stop-signoff-01,signoff,29.0,0.0,5.0,0,0,4439.0,19b3323
 stop-route-04,route,-12.2,-114.6,4.8,0,0,,19b3323
 stop-route-05,route,0.2,0.0,4.8,0,0,4463.0,33bcfb8
 stop-signoff-02,signoff,29.9,0.0,4.8,0,0,4463.0,33bcfb8
+top-place-09,place,-93.2,-93.2,42.1,,,2436.4,33bcfb8
+top-cts-02,cts,5.2,0.0,5.7,,,,33bcfb8
+top-route-01,route,45.3,0.0,8.3,0,0,3023.0,33bcfb8
+top-signoff-02,signoff,60.0,0.0,10.4,0,0,,33bcfb8
+top-signoff-03,signoff,54.9,0.0,11.6,0,0,,c3ede2c

@@ -14,3 +14,19 @@ ring_stop,setup_slack_ns,0.029918
 ring_stop,synth_cells,26388
 ring_stop,timed_endpoints,21734
 ring_stop,wire_length_um,206878
+snoop_ring,bench_cresps_per_kcycle,2000
+snoop_ring,bench_snoops_per_kcycle,2000
+snoop_ring,bench_uncontended_latency_cycles,28
+snoop_ring,cell_area_um2,3023
+snoop_ring,core_area_um2,66641.6
+snoop_ring,die_area_um2,67996.5
+snoop_ring,excepted_endpoints,718
+snoop_ring,exceptions,14
+snoop_ring,hold_slack_ns,0.011606
+snoop_ring,max_delays_ns,11
+snoop_ring,period_ns,1
+snoop_ring,power_mw,102.332
+snoop_ring,setup_slack_ns,0.054928
+snoop_ring,synth_cells,12703
+snoop_ring,timed_endpoints,27085
+snoop_ring,wire_length_um,210969
