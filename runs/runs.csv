@@ -24,3 +24,6 @@ top-cts-02,cts,5.2,0.0,5.7,,,,33bcfb8
 top-route-01,route,45.3,0.0,8.3,0,0,3023.0,33bcfb8
 top-signoff-02,signoff,60.0,0.0,10.4,0,0,,33bcfb8
 top-signoff-03,signoff,54.9,0.0,11.6,0,0,,c3ede2c
+top-cts-01,cts,,,,,,,33bcfb8
+top-cts-03,cts,4.8,0.0,9.3,,,,33bcfb8
+top-signoff-01,signoff,52.6,0.0,11.3,0,0,3002.9,33bcfb8
