@@ -118,6 +118,7 @@ Port                Dir   Width   Meaning
 ``cresp_credit``    in    2       one combined-response buffer freed
 ``ocm_valid``       out   2       outcome of a request snooped here
 ``ocm_data``        out   24      outcome per rail, below
+``ocm_back``        out   2       the outcome of an own request has been round the rail
 =================== ===== ======= ===========================================
 
 Answer (``lresp_data``, 12 bits per rail):
@@ -149,7 +150,8 @@ Bits    Field        Meaning
 ======= ============ =======================================================
 
 Outcome (``ocm_data``, 12 bits per rail): tag in 7:0, originator in 10:8,
-granted in 11.
+granted in 11. ``ocm_back`` is a pulse per rail with no data: the *n*-th pulse
+on a rail belongs to the *n*-th combined response delivered on that rail.
 
 Credits
 -------
@@ -169,6 +171,7 @@ snoop        stop           4       the agent has taken the snoop
 answer       agent          4       the stop has taken the answer (next cycle)
 combined     stop           4       the agent has freed a response buffer
 outcome      none           --      the agent takes one per rail every cycle
+outcome back none           --      the agent takes one per rail every cycle
 ============ ============== ======= ==========================================
 
 Requests
@@ -179,7 +182,9 @@ A request is taken in every cycle in which ``req_valid`` is 1 for a rail and
 arrives later is ignored and returns no credit, so the agent must issue a
 request only with a credit and only while it saw ``agt_ready`` high in the
 cycle before. The agent must keep its tags unique among its own requests on
-a rail until their combined responses arrive.
+a rail until their claim intervals close (see Snoops and answers): a retried
+request's tag may be reused once its combined response has arrived, a granted
+request's once its ``ocm_back`` pulse has also arrived.
 
 Snoops and answers
 ------------------
@@ -206,16 +211,24 @@ inserted less than 8 cycles before          crossing
 inserted 8 or more cycles before            win
 =========================================== ===================
 
-A request counts as outstanding from insertion until 8 cycles after its
-combined response leaves the block, so a claim that arrives just after the
-response is still judged against it.
+A request is outstanding for claims (in its claim interval) from insertion
+until its combined response leaves the block and, if it was granted, until
+the cycle before its ``ocm_back`` pulse leaves the block, whichever is later.
+An agent sets the claim, with the request's tag, in its answer to every snoop
+of the line that it is given while its own request to the line is queued in
+the agent, in flight, or granted with its ``ocm_back`` pulse not yet
+received. It decides this when the snoop is delivered, not when it answers.
 
 Combined responses
 ------------------
 
 The originating stop grants its request when the merged response holds no
 retry, no win, no error and no crossing bit of a stop numbered below the
-originator. Otherwise the agent is answered with ``granted`` low and must
+originator. An answer whose claim is judged win adds the win bit and
+neither ``owner_valid`` nor ``shared``. Two or more owner answers set
+``error`` only when none of them carries a win claim: an old owner that the
+granted outcome has not reached yet and the new owner, still in its claim
+interval, may both answer owner. Otherwise the agent is answered with ``granted`` low and must
 reissue. Combined responses wait at the stop in a queue of ``N_OUT`` entries
 per rail until a combined-response credit is held. They leave in the order in
 which the responses completed their lap, which need not be the order of the
@@ -235,6 +248,14 @@ state of a snooped line only on a granted outcome, so an owner keeps its data
 when the request that snooped it is retried. The qualified claim tells an
 agent early whether its own request can still win.
 
+One cycle after the last other stop has given the outcome to its agent, the
+originating stop pulses ``ocm_back`` to its own agent. Without contention the
+combined response is valid at the output in cycle 28, the outcome at stop
+O + *k* in cycle 29 + *k*, and ``ocm_back`` in cycle 37. A requester granted
+a read for ownership takes the line modified only when its ``ocm_back`` pulse
+has arrived; until then it answers snoops of the line from its old state,
+with the claim set.
+
 An agent retried for a request must wait before it reissues it. The wait, in
 cycles, is ``16 * attempt + 4 * stop`` for attempt 1, 2 ... (stop is the agent's
 stop number), so that requesters of one line spread apart.
@@ -247,6 +268,8 @@ Meeting                            Outcome
 ================================== ===========================================
 two requests to one line cross     the lower-numbered originator wins, the other is retried
 a request meets an older one       the older one wins (win claim)
+a request meets a granted one      the granted one claims until ``ocm_back``; the request is retried
+old and new owner both answer      the new owner's answer carries a win claim and is dropped; retry, no error
 three or more cross                all may be retried, the reissue wait spreads them
 a slot is offered to two stops     the first stop on the rail that may use it takes it
 two answers to one handle          the first is taken, the second discarded

@@ -216,39 +216,44 @@ Rules for the specification
 ---------------------------
 
 We had to decide the points below to make the models pass. The models were
-written beside the RTL, not ahead of it, and this revision of the RTL and the
-interface note follows only part of them:
+written beside the RTL, not ahead of it. The first revision of the RTL
+followed only part of them; this revision follows all that concern the block:
 
 =========================== =====================================================
 Rule                        State of the RTL
 =========================== =====================================================
-outcome lap                 open: the last snooper removes the outcome, and the
-                            originator's agent never sees it
-ownership after the lap     open: an agent rule, the bench agents take the line
-                            at the combined response
-claim interval              open: records are judged until 15 cycles after the
-                            combined response, not until the outcome is back
-win overrides the answer    open: an owner answer with a win claim keeps its owner
-                            bit, and two owners always set the error bit
+outcome lap                 followed: the last snooper frees the side band, and
+                            the originator counts the last hop and pulses
+                            ``ocm_back`` in the cycle the outcome would be back
+ownership after the lap     agent rule, followed by the bench agents, which take
+                            the line at ``ocm_back``
+claim interval              followed: records close at the combined response, or
+                            when granted at the later of it and the outcome back
+win overrides the answer    followed in the fold and in the launch
 reservation release         followed: the home stop recomputes the reserve bit
                             each time its home slot passes
 reissue timing              followed by the bench agents
 owner holds the line        agent rule, followed by the bench agents
 data path                   agent rule, outside the block
-tag reuse                   open: the interface note allows reuse at the combined
-                            response
+tag reuse                   agent rule in the interface note, followed by the
+                            bench agents, which hold a tag at least 16 cycles
+                            past the close
 answer acceptance           followed, the interface note overstates it
 launch and merge timing     followed
 =========================== =====================================================
 
-The open rows are listed in ``signoff/pending`` and in the specification's
-open items. The workload run shows their symptom, two owner answers, in 5 of
-23,021 combined responses.
+The first revision's symptom, two owner answers ending in the error bit, came
+in 5 of 23,021 combined responses of the workload run. The bench now counts
+two owner answers and how many of them carried a win claim.
 
 * **Outcome lap.** The outcome goes once round the request rail and is removed
-  by its originating stop, which gives it to its own agent as well. The
-  interface note now sends it only to the other stops. Any stop may put an
-  outcome into a free side band, including the one that it has just emptied.
+  by its originating stop, which gives it to its own agent as well. Any stop
+  may put an outcome into a free side band, including the one that it has
+  just emptied. The RTL keeps the last hop out of the side band: the last
+  snooper frees it, and the originator pulses ``ocm_back`` in the cycle in
+  which the outcome would have come back. A whole lap in the side band cost
+  the workload run an eighth of its throughput (1,875 snoops per 1,000
+  cycles), because the side bands were then full.
 * **Ownership after the lap.** A requester granted a read-for-ownership takes
   the line modified only when its own outcome has come back. Until then a
   sharer that the outcome has not reached still holds a copy.
@@ -444,6 +449,34 @@ Late answer under a reused handle
   c+7 is indistinguishable from an answer to Y, so the bench agent must never
   answer later than the window.
 
+In the bench
+~~~~~~~~~~~~
+
+The ``conflict`` run holds the eight-stop cases. The cases at the ports of one
+``ring_stop`` need a tile-level bench, which the project does not have.
+
+================================================ ==============================================
+Case                                             Bench
+================================================ ==============================================
+Dirty owner and two crossing requesters          ``conflict``, dirty owner and two crossing
+                                                 requesters (stops 6, 3 and 1)
+Granted request that stops claiming too early    ``conflict``, granted request claims until its
+                                                 outcome is back (first run only; the run with
+                                                 busy side bands is not written)
+Old and new owner both answer owner              ``conflict``, old and new owner both answer owner
+Ownership taken at the combined response         every run: the bench checks that ``ocm_back``
+                                                 comes one cycle after the last other stop showed
+                                                 the outcome, and its agents take the line then
+Retried request, claim after its response (new)  ``conflict``, retried request stops claiming at
+                                                 its combined response (a claim forced on a
+                                                 closed request reads none)
+Reservation left on an unused home slot          not in the bench (tile-level case)
+Three requesters that all lose                   ``conflict``, three requesters that all lose
+Launch before the last answer reaches the table  not in the bench (tile-level case); the
+                                                 ``latency`` run answers in the last window cycle
+Late answer under a reused handle                not in the bench (tile-level case)
+================================================ ==============================================
+
 Open items
 ----------
 
@@ -454,9 +487,10 @@ Open items
   16 × attempt + 4 × stop, for agents that reissue later than the wait, or for
   a stream of new requests that keeps beating a reissued one. The bench case
   above checks one eight-stop instance.
-* The outcome timing used in the bench cases, entry into the side band in the
-  cycle after resolution, is our assumption and must be fixed by the interface
-  note together with the outcome's return to its originator.
+* The models carry the outcome through the last hop into the originator; the
+  RTL counts that hop instead (``ocm_back``). The two agree in the cycle and
+  in the order of events, which is all the models read, but no model run
+  covers the RTL's form.
 * Timeouts, retry answers, disabled delivery, combined-response credit stalls
   and the data path are outside the message model. The claim interval rule
   covers a combined response that waits for a credit by argument only.

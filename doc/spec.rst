@@ -171,24 +171,31 @@ So the two stops of a pair always judge alike. Outside the window the older
 request's stop sends a win and the newer one's sends none, so again one
 request of the pair wins.
 
-For this judgement a request counts as outstanding from its insertion until
-8 cycles after its combined response left the block, so a claim that comes
-after the combined response is still judged against the request that it
-names. An answer reaches the stop up to 6 cycles after its snoop arrived (1
-for delivery, 4 for the window and 1 for the port register). Each stop
-therefore keeps a record of each request it has inserted (tag, insertion
-cycle and state) until 8 + 6 = 14 cycles after its combined response left.
-The RTL keeps it 15 cycles, counted from the cycle in which the combined
-response is valid at the agent port.
-At most ``N_OUT`` records belong to outstanding requests. A round trip is
-longer than 14 cycles, so at most ``N_OUT`` more are in their last 14 cycles,
-which gives 2 x ``N_OUT`` records per rail.
+For this judgement a request is in its claim interval from its insertion
+until its combined response has left the block and, when it was granted,
+its outcome is back at the originator (see Resolution and outcomes),
+whichever is later. A retried request leaves its claim interval with its
+combined response. A granted request keeps claiming until every other stop
+has seen its outcome, because until then a stop that the outcome has not
+reached still answers from the old line state, and a request that meets it
+must not be granted.
 
-An agent may reuse a tag as soon as the older combined response arrives,
-while the older record is still kept. The newer request is then judged
-first, and the older record decides only when the newer one reads none. The
-older record can only read win or none, because a round trip is longer than
-8 cycles, so a wrong choice can at worst retry the snoop.
+An answer reaches the stop up to 6 cycles after its snoop arrived (1 for
+delivery, 4 for the window and 1 for the port register). Each stop therefore
+keeps a record of each request it has inserted (tag, insertion cycle, whether
+its combined response has left and was granted, whether its outcome was sent
+and is back, and the cycle in which its claim interval closed) for at least
+6 cycles after the close. The RTL keeps it 15 cycles after the close, and
+never before the outcome is back. At most ``N_OUT`` records belong to
+outstanding requests. A request's record closes at least 36 cycles after its
+insertion, so at most ``N_OUT`` more are in their last 15 cycles, which gives
+2 x ``N_OUT`` records per rail. A stop inserts only while it has a free record.
+
+An agent may reuse a tag as soon as the claim interval of the older request
+has closed, while the older record is still kept. The newer request is then
+judged first, and the older record decides only when the newer one reads
+none. The older record can then only read none, since it closed before the
+newer request was inserted.
 
 Resolution and outcomes
 -----------------------
@@ -211,22 +218,42 @@ it, so the side band reaches the originator empty and can carry its next
 outcome. The side band has a parity bit, and a stop gives no outcome
 with a parity error to its agent.
 
-Agents follow two rules, which the message model checks:
+The side band moves one stop every cycle and never waits, so an outcome sent
+in cycle *s* has been shown by every other stop by cycle *s* + 8. The
+originator counts it back in cycle *s* + 8, and in the next cycle pulses
+``ocm_back`` to its own agent, one cycle after the last other agent saw the
+outcome. Outcomes leave in the order in which the combined responses arrived,
+which is the order in which the agent receives them, so the agent matches
+the pulses to its combined responses in turn. The originator does not carry
+its outcome through the last hop: an outcome that went the whole lap would
+occupy the side band for 8 cycles instead of 7, and at one request per cycle
+per rail the side bands would then be full and hold back insertion (the
+workload run fell to 1,875 snoops per 1,000 cycles in that trial).
+
+Agents follow five rules, which the message model checks:
 
 - An agent changes the state of a snooped line only on a granted outcome for
   that request. An owner therefore keeps its data when the request that
   snooped it is retried. The qualified claim only tells the agent early
   whether its request can still win.
+- A requester granted a read for ownership takes the line modified only when
+  its ``ocm_back`` pulse has come. Until then a sharer that the outcome has
+  not reached may still hold a copy.
+- An agent sets the claim for every snoop delivered while its own request to
+  the line is queued, in flight, or granted with its outcome not yet back.
+- An agent reuses a tag only after the claim interval of its earlier request
+  with that tag has closed.
 - After a retry an agent waits 16 x *attempt* + 4 x *stop* cycles before it
   reissues (*attempt* counts from 1, *stop* is its stop number), so that
   requesters of one line drift apart.
 
-Note that a third request can snoop the new owner after its grant and the
-old owner before the granted outcome has reached it. Both then answer owner,
-the response carries the error bit, and the third request is retried. This
-is no machine check. The workload run met it 5 times in 23,021 combined
-responses. It costs a retry and loses no data, so we keep the rule simple
-and list it among the known limitations.
+A third request can snoop the new owner after its grant and the old owner
+before the granted outcome has reached it. The old owner then answers owner,
+and the new owner, whose outcome is not back, answers with a claim that the
+stop judges win. Every stop merges an answer with a win claim as retry: the
+win bit retries the request, and the answer's owner and shared bits are
+dropped. The third request is retried with the old owner named and no error.
+Two owner answers set the error bit only when neither carries a win claim.
 
 Partial-response rail
 ---------------------
@@ -357,10 +384,13 @@ outcome           *m* + 1    outcome placed in a side band, slot register
                              loaded
 outcome delivery  *b*        side band arrives, outcome register loaded
                   *b* + 1    ``ocm_valid`` at the block output
+outcome back      *m* + 9    at the originator, the record counts the outcome
+                             back, claim interval may close
+                  *m* + 10   ``ocm_back`` at the block output
 ================= ========== ==================================================
 
 Without contention the outcome reaches the agent of stop O + *k* in cycle
-29 + *k*.
+29 + *k*, and ``ocm_back`` reaches the originator's agent in cycle 37.
 
 Top level
 ---------
@@ -709,22 +739,25 @@ results and counterexamples are in the models note (doc/models.rst).
   rule, request records and the agent's four-cycle window, and the four
   same-cycle paths.
 
-Open protocol changes
----------------------
+Protocol changes after the models
+---------------------------------
 
-The models need four rules that this revision does not follow yet. Until the
-RTL and the interface note take them, the ring can leave a modified copy beside
-a shared one in the race of a request that snoops a new owner before the
-granted outcome has reached the old one. The bench sees that race as two owner
-answers (5 of 23,021 combined responses of the workload run), which ends in a
-retry, but the model also finds a silent case.
+The models found four rules that the first revision of the RTL did not follow.
+This revision follows them (see Claims and request records, and Resolution and
+outcomes):
 
-- The outcome goes once round the whole rail and is removed by its
-  originating stop, which gives it to its own agent.
-- A requester granted a read-for-ownership takes the line modified only when
-  its own outcome has come back.
-- A granted request counts as outstanding for claims until its outcome has
-  come back, so own-request records are kept until then, and an agent must
-  not reuse a tag before that.
+- The originator's agent learns on ``ocm_back`` when its outcome has been
+  round the rail. The models send the outcome through the last hop as well;
+  the RTL counts the last hop instead, which gives the same cycle and keeps
+  the side band free for the originator's next outcome.
+- A requester granted a read for ownership takes the line modified only when
+  its outcome is back.
+- A granted request stays in its claim interval until its outcome is back,
+  own-request records are kept until then, and an agent must not reuse a tag
+  before that.
 - An answer with a win claim is merged as retry with its owner and shared bits
   dropped, and two owner answers set the error bit only without a win claim.
+
+Before the change the workload run showed two owner answers in 5 of 23,021
+combined responses, each ending in a retry with the error bit; with it, the
+bench finds none, and the conflict run holds one case for each rule.

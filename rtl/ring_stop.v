@@ -46,6 +46,7 @@ module ring_stop #(
     input  wire [1:0]   agt_cresp_credit,
     output wire [1:0]   agt_ocm_valid,
     output wire [23:0]  agt_ocm_data,
+    output wire [1:0]   agt_ocm_back,
 
     // CONFIGURATION
     input  wire         cfg_snoop_en,
@@ -121,6 +122,7 @@ module ring_stop #(
                 .agt_cresp_credit  (agt_cresp_credit[r]),
                 .agt_ocm_valid     (agt_ocm_valid[r]),
                 .agt_ocm_data      (agt_ocm_data[r*12 +: 12]),
+                .agt_ocm_back      (agt_ocm_back[r]),
                 .cfg_snoop_en      (cfg_snoop_en),
                 .inject_arm        (cfg_inj_arm && (cfg_inj_rail == r)),
                 .cfg_inj_presp     (cfg_inj_presp),

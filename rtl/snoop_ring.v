@@ -40,6 +40,7 @@ module snoop_ring (
     input  wire [1:0]   agt0_cresp_credit,
     output wire [1:0]   agt0_ocm_valid,
     output wire [23:0]  agt0_ocm_data,
+    output wire [1:0]   agt0_ocm_back,
 
     // AGENT 1
     input  wire [1:0]   agt1_req_valid,
@@ -59,6 +60,7 @@ module snoop_ring (
     input  wire [1:0]   agt1_cresp_credit,
     output wire [1:0]   agt1_ocm_valid,
     output wire [23:0]  agt1_ocm_data,
+    output wire [1:0]   agt1_ocm_back,
 
     // AGENT 2
     input  wire [1:0]   agt2_req_valid,
@@ -78,6 +80,7 @@ module snoop_ring (
     input  wire [1:0]   agt2_cresp_credit,
     output wire [1:0]   agt2_ocm_valid,
     output wire [23:0]  agt2_ocm_data,
+    output wire [1:0]   agt2_ocm_back,
 
     // AGENT 3
     input  wire [1:0]   agt3_req_valid,
@@ -97,6 +100,7 @@ module snoop_ring (
     input  wire [1:0]   agt3_cresp_credit,
     output wire [1:0]   agt3_ocm_valid,
     output wire [23:0]  agt3_ocm_data,
+    output wire [1:0]   agt3_ocm_back,
 
     // AGENT 4
     input  wire [1:0]   agt4_req_valid,
@@ -116,6 +120,7 @@ module snoop_ring (
     input  wire [1:0]   agt4_cresp_credit,
     output wire [1:0]   agt4_ocm_valid,
     output wire [23:0]  agt4_ocm_data,
+    output wire [1:0]   agt4_ocm_back,
 
     // AGENT 5
     input  wire [1:0]   agt5_req_valid,
@@ -135,6 +140,7 @@ module snoop_ring (
     input  wire [1:0]   agt5_cresp_credit,
     output wire [1:0]   agt5_ocm_valid,
     output wire [23:0]  agt5_ocm_data,
+    output wire [1:0]   agt5_ocm_back,
 
     // AGENT 6
     input  wire [1:0]   agt6_req_valid,
@@ -154,6 +160,7 @@ module snoop_ring (
     input  wire [1:0]   agt6_cresp_credit,
     output wire [1:0]   agt6_ocm_valid,
     output wire [23:0]  agt6_ocm_data,
+    output wire [1:0]   agt6_ocm_back,
 
     // AGENT 7
     input  wire [1:0]   agt7_req_valid,
@@ -173,6 +180,7 @@ module snoop_ring (
     input  wire [1:0]   agt7_cresp_credit,
     output wire [1:0]   agt7_ocm_valid,
     output wire [23:0]  agt7_ocm_data,
+    output wire [1:0]   agt7_ocm_back,
 
     // TEST
     input  wire         scan_en,
@@ -234,6 +242,7 @@ module snoop_ring (
     wire [255:0] stop_cresp_data;
     wire [15:0] stop_ocm_valid;
     wire [191:0] stop_ocm_data;
+    wire [15:0] stop_ocm_back;
     wire [7:0] stop_idle_raw;
     wire [15:0] stop_ce_raw;
     wire [15:0] stop_mce_raw;
@@ -488,6 +497,7 @@ module snoop_ring (
         .agt_cresp_credit  (port_cresp_credit[0*2 +: 2]),
         .agt_ocm_valid     (stop_ocm_valid[0*2 +: 2]),
         .agt_ocm_data      (stop_ocm_data[0*24 +: 24]),
+        .agt_ocm_back      (stop_ocm_back[0*2 +: 2]),
         .cfg_snoop_en      (snoop_en[0]),
         .cfg_inj_arm       (inj_arm[0]),
         .cfg_inj_rail      (inj_rail),
@@ -508,7 +518,7 @@ module snoop_ring (
     );
 
     iso_clamp #(
-        .WIDTH (290)
+        .WIDTH (292)
     ) u_port_clamp0 (
         .iso_enable (iso_enable[0]),
         .data_in    ({
@@ -521,7 +531,8 @@ module snoop_ring (
             stop_cresp_valid[0*2 +: 2],
             stop_cresp_data[0*32 +: 32],
             stop_ocm_valid[0*2 +: 2],
-            stop_ocm_data[0*24 +: 24]
+            stop_ocm_data[0*24 +: 24],
+            stop_ocm_back[0*2 +: 2]
         }),
         .data_out   ({
             agt0_req_credit,
@@ -533,7 +544,8 @@ module snoop_ring (
             agt0_cresp_valid,
             agt0_cresp_data,
             agt0_ocm_valid,
-            agt0_ocm_data
+            agt0_ocm_data,
+            agt0_ocm_back
         })
     );
 
@@ -652,6 +664,7 @@ module snoop_ring (
         .agt_cresp_credit  (port_cresp_credit[1*2 +: 2]),
         .agt_ocm_valid     (stop_ocm_valid[1*2 +: 2]),
         .agt_ocm_data      (stop_ocm_data[1*24 +: 24]),
+        .agt_ocm_back      (stop_ocm_back[1*2 +: 2]),
         .cfg_snoop_en      (snoop_en[1]),
         .cfg_inj_arm       (inj_arm[1]),
         .cfg_inj_rail      (inj_rail),
@@ -672,7 +685,7 @@ module snoop_ring (
     );
 
     iso_clamp #(
-        .WIDTH (290)
+        .WIDTH (292)
     ) u_port_clamp1 (
         .iso_enable (iso_enable[1]),
         .data_in    ({
@@ -685,7 +698,8 @@ module snoop_ring (
             stop_cresp_valid[1*2 +: 2],
             stop_cresp_data[1*32 +: 32],
             stop_ocm_valid[1*2 +: 2],
-            stop_ocm_data[1*24 +: 24]
+            stop_ocm_data[1*24 +: 24],
+            stop_ocm_back[1*2 +: 2]
         }),
         .data_out   ({
             agt1_req_credit,
@@ -697,7 +711,8 @@ module snoop_ring (
             agt1_cresp_valid,
             agt1_cresp_data,
             agt1_ocm_valid,
-            agt1_ocm_data
+            agt1_ocm_data,
+            agt1_ocm_back
         })
     );
 
@@ -816,6 +831,7 @@ module snoop_ring (
         .agt_cresp_credit  (port_cresp_credit[2*2 +: 2]),
         .agt_ocm_valid     (stop_ocm_valid[2*2 +: 2]),
         .agt_ocm_data      (stop_ocm_data[2*24 +: 24]),
+        .agt_ocm_back      (stop_ocm_back[2*2 +: 2]),
         .cfg_snoop_en      (snoop_en[2]),
         .cfg_inj_arm       (inj_arm[2]),
         .cfg_inj_rail      (inj_rail),
@@ -836,7 +852,7 @@ module snoop_ring (
     );
 
     iso_clamp #(
-        .WIDTH (290)
+        .WIDTH (292)
     ) u_port_clamp2 (
         .iso_enable (iso_enable[2]),
         .data_in    ({
@@ -849,7 +865,8 @@ module snoop_ring (
             stop_cresp_valid[2*2 +: 2],
             stop_cresp_data[2*32 +: 32],
             stop_ocm_valid[2*2 +: 2],
-            stop_ocm_data[2*24 +: 24]
+            stop_ocm_data[2*24 +: 24],
+            stop_ocm_back[2*2 +: 2]
         }),
         .data_out   ({
             agt2_req_credit,
@@ -861,7 +878,8 @@ module snoop_ring (
             agt2_cresp_valid,
             agt2_cresp_data,
             agt2_ocm_valid,
-            agt2_ocm_data
+            agt2_ocm_data,
+            agt2_ocm_back
         })
     );
 
@@ -980,6 +998,7 @@ module snoop_ring (
         .agt_cresp_credit  (port_cresp_credit[3*2 +: 2]),
         .agt_ocm_valid     (stop_ocm_valid[3*2 +: 2]),
         .agt_ocm_data      (stop_ocm_data[3*24 +: 24]),
+        .agt_ocm_back      (stop_ocm_back[3*2 +: 2]),
         .cfg_snoop_en      (snoop_en[3]),
         .cfg_inj_arm       (inj_arm[3]),
         .cfg_inj_rail      (inj_rail),
@@ -1000,7 +1019,7 @@ module snoop_ring (
     );
 
     iso_clamp #(
-        .WIDTH (290)
+        .WIDTH (292)
     ) u_port_clamp3 (
         .iso_enable (iso_enable[3]),
         .data_in    ({
@@ -1013,7 +1032,8 @@ module snoop_ring (
             stop_cresp_valid[3*2 +: 2],
             stop_cresp_data[3*32 +: 32],
             stop_ocm_valid[3*2 +: 2],
-            stop_ocm_data[3*24 +: 24]
+            stop_ocm_data[3*24 +: 24],
+            stop_ocm_back[3*2 +: 2]
         }),
         .data_out   ({
             agt3_req_credit,
@@ -1025,7 +1045,8 @@ module snoop_ring (
             agt3_cresp_valid,
             agt3_cresp_data,
             agt3_ocm_valid,
-            agt3_ocm_data
+            agt3_ocm_data,
+            agt3_ocm_back
         })
     );
 
@@ -1144,6 +1165,7 @@ module snoop_ring (
         .agt_cresp_credit  (port_cresp_credit[4*2 +: 2]),
         .agt_ocm_valid     (stop_ocm_valid[4*2 +: 2]),
         .agt_ocm_data      (stop_ocm_data[4*24 +: 24]),
+        .agt_ocm_back      (stop_ocm_back[4*2 +: 2]),
         .cfg_snoop_en      (snoop_en[4]),
         .cfg_inj_arm       (inj_arm[4]),
         .cfg_inj_rail      (inj_rail),
@@ -1164,7 +1186,7 @@ module snoop_ring (
     );
 
     iso_clamp #(
-        .WIDTH (290)
+        .WIDTH (292)
     ) u_port_clamp4 (
         .iso_enable (iso_enable[4]),
         .data_in    ({
@@ -1177,7 +1199,8 @@ module snoop_ring (
             stop_cresp_valid[4*2 +: 2],
             stop_cresp_data[4*32 +: 32],
             stop_ocm_valid[4*2 +: 2],
-            stop_ocm_data[4*24 +: 24]
+            stop_ocm_data[4*24 +: 24],
+            stop_ocm_back[4*2 +: 2]
         }),
         .data_out   ({
             agt4_req_credit,
@@ -1189,7 +1212,8 @@ module snoop_ring (
             agt4_cresp_valid,
             agt4_cresp_data,
             agt4_ocm_valid,
-            agt4_ocm_data
+            agt4_ocm_data,
+            agt4_ocm_back
         })
     );
 
@@ -1308,6 +1332,7 @@ module snoop_ring (
         .agt_cresp_credit  (port_cresp_credit[5*2 +: 2]),
         .agt_ocm_valid     (stop_ocm_valid[5*2 +: 2]),
         .agt_ocm_data      (stop_ocm_data[5*24 +: 24]),
+        .agt_ocm_back      (stop_ocm_back[5*2 +: 2]),
         .cfg_snoop_en      (snoop_en[5]),
         .cfg_inj_arm       (inj_arm[5]),
         .cfg_inj_rail      (inj_rail),
@@ -1328,7 +1353,7 @@ module snoop_ring (
     );
 
     iso_clamp #(
-        .WIDTH (290)
+        .WIDTH (292)
     ) u_port_clamp5 (
         .iso_enable (iso_enable[5]),
         .data_in    ({
@@ -1341,7 +1366,8 @@ module snoop_ring (
             stop_cresp_valid[5*2 +: 2],
             stop_cresp_data[5*32 +: 32],
             stop_ocm_valid[5*2 +: 2],
-            stop_ocm_data[5*24 +: 24]
+            stop_ocm_data[5*24 +: 24],
+            stop_ocm_back[5*2 +: 2]
         }),
         .data_out   ({
             agt5_req_credit,
@@ -1353,7 +1379,8 @@ module snoop_ring (
             agt5_cresp_valid,
             agt5_cresp_data,
             agt5_ocm_valid,
-            agt5_ocm_data
+            agt5_ocm_data,
+            agt5_ocm_back
         })
     );
 
@@ -1472,6 +1499,7 @@ module snoop_ring (
         .agt_cresp_credit  (port_cresp_credit[6*2 +: 2]),
         .agt_ocm_valid     (stop_ocm_valid[6*2 +: 2]),
         .agt_ocm_data      (stop_ocm_data[6*24 +: 24]),
+        .agt_ocm_back      (stop_ocm_back[6*2 +: 2]),
         .cfg_snoop_en      (snoop_en[6]),
         .cfg_inj_arm       (inj_arm[6]),
         .cfg_inj_rail      (inj_rail),
@@ -1492,7 +1520,7 @@ module snoop_ring (
     );
 
     iso_clamp #(
-        .WIDTH (290)
+        .WIDTH (292)
     ) u_port_clamp6 (
         .iso_enable (iso_enable[6]),
         .data_in    ({
@@ -1505,7 +1533,8 @@ module snoop_ring (
             stop_cresp_valid[6*2 +: 2],
             stop_cresp_data[6*32 +: 32],
             stop_ocm_valid[6*2 +: 2],
-            stop_ocm_data[6*24 +: 24]
+            stop_ocm_data[6*24 +: 24],
+            stop_ocm_back[6*2 +: 2]
         }),
         .data_out   ({
             agt6_req_credit,
@@ -1517,7 +1546,8 @@ module snoop_ring (
             agt6_cresp_valid,
             agt6_cresp_data,
             agt6_ocm_valid,
-            agt6_ocm_data
+            agt6_ocm_data,
+            agt6_ocm_back
         })
     );
 
@@ -1636,6 +1666,7 @@ module snoop_ring (
         .agt_cresp_credit  (port_cresp_credit[7*2 +: 2]),
         .agt_ocm_valid     (stop_ocm_valid[7*2 +: 2]),
         .agt_ocm_data      (stop_ocm_data[7*24 +: 24]),
+        .agt_ocm_back      (stop_ocm_back[7*2 +: 2]),
         .cfg_snoop_en      (snoop_en[7]),
         .cfg_inj_arm       (inj_arm[7]),
         .cfg_inj_rail      (inj_rail),
@@ -1656,7 +1687,7 @@ module snoop_ring (
     );
 
     iso_clamp #(
-        .WIDTH (290)
+        .WIDTH (292)
     ) u_port_clamp7 (
         .iso_enable (iso_enable[7]),
         .data_in    ({
@@ -1669,7 +1700,8 @@ module snoop_ring (
             stop_cresp_valid[7*2 +: 2],
             stop_cresp_data[7*32 +: 32],
             stop_ocm_valid[7*2 +: 2],
-            stop_ocm_data[7*24 +: 24]
+            stop_ocm_data[7*24 +: 24],
+            stop_ocm_back[7*2 +: 2]
         }),
         .data_out   ({
             agt7_req_credit,
@@ -1681,7 +1713,8 @@ module snoop_ring (
             agt7_cresp_valid,
             agt7_cresp_data,
             agt7_ocm_valid,
-            agt7_ocm_data
+            agt7_ocm_data,
+            agt7_ocm_back
         })
     );
 

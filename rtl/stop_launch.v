@@ -174,7 +174,10 @@ module stop_launch #(
     assign launch_tag = agt_lresp_data[10:3];
 
     // PARTIAL RESPONSE
-    wire       owner    = head_code == CODE_OWNER;
+    // An answer with a win claim loses its owner and shared bits, as in the fold.
+    wire       win      = head_claim == CLAIM_WIN;
+    wire       owner    = (head_code == CODE_OWNER) && !win;
+    wire       shared   = (head_code == CODE_SHARED) && !win;
     wire [7:0] crossing = (head_claim == CLAIM_CROSSING) ? (8'd1 << stop_id) : 8'd0;
 
     assign launch_payload = {
@@ -182,11 +185,11 @@ module stop_launch #(
         head_timeout,
         head_error,
         crossing,
-        head_claim == CLAIM_WIN,
+        win,
         head_code == CODE_RETRY,
         owner ? stop_id : 3'd0,
         owner,
-        head_code == CODE_SHARED,
+        shared,
         next_stop,
         item_tag[0]
     };

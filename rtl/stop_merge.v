@@ -115,8 +115,13 @@ module stop_merge #(
 
     // STAGE 2: FOLD
     // A response that found no entry here is made retry, since this agent never answered it.
+    // An answer with a win claim retries the request through the win bit and loses its owner
+    // and shared bits: the agent may be a new owner whose outcome has not yet reached the old
+    // owner, which answers owner as well. Two owner answers are an error only without it.
     wire       miss        = stage_hit == {IFT_DEPTH{1'b0}};
-    wire       owner_now   = fold_code == CODE_OWNER;
+    wire       win_now     = fold_claim == CLAIM_WIN;
+    wire       owner_now   = (fold_code == CODE_OWNER) && !win_now;
+    wire       shared_now  = (fold_code == CODE_SHARED) && !win_now;
     wire       owner_twice = owner_now && stage_payload[12];
     wire [7:0] crossing    = (fold_claim == CLAIM_CROSSING) ? (8'd1 << stop_id) : 8'd0;
 
@@ -125,11 +130,11 @@ module stop_merge #(
         stage_payload[27] || fold_timeout,
         stage_payload[26] || fold_error || stage_double || owner_twice,
         stage_payload[25:18] | crossing,
-        stage_payload[17] || (fold_claim == CLAIM_WIN),
+        stage_payload[17] || win_now,
         stage_payload[16] || (fold_code == CODE_RETRY) || miss,
         stage_payload[12] ? stage_payload[15:13] : (owner_now ? stop_id : 3'd0),
         stage_payload[12] || owner_now,
-        stage_payload[11] || (fold_code == CODE_SHARED),
+        stage_payload[11] || shared_now,
         stage_payload[10:0]
     };
 

@@ -47,6 +47,7 @@ module stop_rail #(
     input  wire         agt_cresp_credit,
     output wire         agt_ocm_valid,
     output wire [11:0]  agt_ocm_data,
+    output wire         agt_ocm_back,
 
     // CONFIGURATION AND STATUS
     input  wire         cfg_snoop_en,
@@ -214,6 +215,7 @@ module stop_rail #(
         .none_outstanding    (none_outstanding),
         .retire              (agt_cresp_valid),
         .retire_tag          (agt_cresp_data[7:0]),
+        .retire_granted      (agt_cresp_data[8]),
         .outcome_sent        (outcome_sent),
         .outcome_tag         (outcome_sent_tag),
         .answer_tag          (answer_tag),
@@ -221,6 +223,7 @@ module stop_rail #(
         .answer_kind         (answer_kind),
         .launch_tag          (launch_tag),
         .launch_kind         (launch_kind),
+        .agt_ocm_back        (agt_ocm_back),
         .idle                (records_idle)
     );
 

@@ -42,6 +42,7 @@ module power_x_tb;
     force dut.u_stop``n``.agt_cresp_data = 'x; \
     force dut.u_stop``n``.agt_ocm_valid = 'x; \
     force dut.u_stop``n``.agt_ocm_data = 'x; \
+    force dut.u_stop``n``.agt_ocm_back = 'x; \
     force dut.u_stop``n``.sts_idle = 'x; \
     force dut.u_stop``n``.sts_ce = 'x; \
     force dut.u_stop``n``.sts_mce = 'x; \
@@ -68,6 +69,7 @@ module power_x_tb;
     release dut.u_stop``n``.agt_cresp_data; \
     release dut.u_stop``n``.agt_ocm_valid; \
     release dut.u_stop``n``.agt_ocm_data; \
+    release dut.u_stop``n``.agt_ocm_back; \
     release dut.u_stop``n``.sts_idle; \
     release dut.u_stop``n``.sts_ce; \
     release dut.u_stop``n``.sts_mce; \
@@ -109,7 +111,7 @@ module power_x_tb;
         env.error("unknown value on a top-level output with the stops unknown");
       for (int s = 0; s < 8; s++)
         if ($isunknown({req_credit[s], snoop_valid[s], snoop_data[s], snoop_handle[s], lresp_credit[s], lresp_claim[s],
-                        cresp_valid[s], cresp_data[s], ocm_valid[s], ocm_data[s]}))
+                        cresp_valid[s], cresp_data[s], ocm_valid[s], ocm_data[s], ocm_back[s]}))
           env.error($sformatf("unknown agent output at stop %0d with the stops unknown", s));
     end
 
@@ -119,7 +121,7 @@ module power_x_tb;
         env.error("agt_ready high with the ring supply off");
       for (int s = 0; s < 8; s++)
         if ({req_credit[s], snoop_valid[s], snoop_data[s], snoop_handle[s], lresp_credit[s], lresp_claim[s],
-             cresp_valid[s], cresp_data[s], ocm_valid[s], ocm_data[s]} !== '0)
+             cresp_valid[s], cresp_data[s], ocm_valid[s], ocm_data[s], ocm_back[s]} !== '0)
           env.error($sformatf("agent outputs of stop %0d not clamped to 0 with the ring supply off", s));
     end
 

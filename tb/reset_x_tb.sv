@@ -36,7 +36,7 @@ module reset_x_tb;
       unknown = {$isunknown(agt_ready), $isunknown(pwr_ring_req), $isunknown(apb_pready),
                  $isunknown(apb_pslverr), $isunknown(apb_irq), 1'b0};
       for (int s = 0; s < 8; s++)
-        if ($isunknown({req_credit[s], snoop_valid[s], lresp_credit[s], cresp_valid[s], ocm_valid[s]})) begin
+        if ($isunknown({req_credit[s], snoop_valid[s], lresp_credit[s], cresp_valid[s], ocm_valid[s], ocm_back[s]})) begin
           unknown[0] = 1'b1;
           if (unknown_cycles < 4)
             env.error($sformatf("unknown valid or credit output at stop %0d in cycle %0d", s, cycle));

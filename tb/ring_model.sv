@@ -11,7 +11,7 @@ package ring_model_pkg;
   localparam int WINDOW = 4;
   localparam int GRACE = 2;
   localparam int LAP = 8;
-  localparam int CLAIM_TAIL = 8;        // cycles a request still counts for claims after its combined response
+  localparam int KEEP_CYCLES = 16;      // cycles a request stays in the table after its claim interval closed
   localparam int STOP_RESET_CYCLES = 16;
 
   localparam int LAST_SNOOP_OFFSET = 8;  // insertion to the last snooper's snoop at the output
@@ -129,6 +129,7 @@ package ring_model_pkg;
     int code;            // -1 keeps the agent's own code
     bit error;
     bit duplicate;
+    int claim_id;        // -1 keeps the agent's own claim, else claims the directed request's last attempt
   } answer_override_t;
 
   typedef struct {
@@ -175,12 +176,16 @@ package ring_model_pkg;
     int ocm_cycle[NUM_STOPS];
     bit ocm_granted[NUM_STOPS];
     int outcomes;
+    int back_cycle;               // own outcome back at the originator's agent
+    int own_version;              // version taken when a granted read for ownership completes
 
     function new();
       ins_cycle = -1;
       ins_expect = -1;
       credit_cycle = -1;
       cresp_cycle = -1;
+      back_cycle = -1;
+      own_version = -1;
       directed_id = -1;
       line = -1;
       flips = '0;
@@ -242,6 +247,7 @@ package ring_model_pkg;
     logic [31:0] s_cresp_data[NUM_STOPS];
     logic [1:0] s_ocm_valid[NUM_STOPS];
     logic [23:0] s_ocm_data[NUM_STOPS];
+    logic [1:0] s_ocm_back[NUM_STOPS];
 
     // DRIVES FOR THE NEXT CYCLE
     logic [1:0] d_req_valid[NUM_STOPS];
@@ -285,6 +291,8 @@ package ring_model_pkg;
     bit directed_poisoned[int];
     logic [103:0] directed_flips[int];
     pending_handle_t pending_handles[NUM_STOPS][NUM_RAILS][$];
+    ring_request back_waiting[NUM_STOPS][NUM_RAILS][$];
+    int back_early[NUM_STOPS][NUM_RAILS][$];
 
     // CREDITS THE STOP HOLDS, AS THE AGENT RETURNS THEM
     int snoop_due[NUM_STOPS][NUM_RAILS][$];
@@ -329,6 +337,8 @@ package ring_model_pkg;
     int first_after_rise;
     int taken_in_fall_cycle;
     int retry_causes[6];          // no snoop credit, time-out, retry answer, win, lower crossing, error
+    int owner_pairs;              // combined responses with two or more owner answers
+    int owner_pairs_won;          // of which some owner answer carried a win claim
 
     function new(int unsigned seed);
       random_state = seed * 32'h9E37_79B9 + 32'h1234_5677;
@@ -401,6 +411,8 @@ package ring_model_pkg;
           answer_plan[s][r].delete();
           answer_sent[s][r].delete();
           pending_handles[s][r].delete();
+          back_waiting[s][r].delete();
+          back_early[s][r].delete();
           snoop_due[s][r].delete();
           snoop_sent[s][r].delete();
           snoop_matured[s][r] = 0;
@@ -476,12 +488,14 @@ package ring_model_pkg;
       snoop_en = mask;
     endfunction
 
-    function void override_answer(int directed_id, int stop, int delay, int code, bit error_bit, bit duplicate);
+    function void override_answer(int directed_id, int stop, int delay, int code, bit error_bit, bit duplicate,
+                                  int claim_id = -1);
       answer_override_t o;
       o.delay = delay;
       o.code = code;
       o.error = error_bit;
       o.duplicate = duplicate;
+      o.claim_id = claim_id;
       overrides[directed_id * NUM_STOPS + stop] = o;
     endfunction
 
@@ -539,7 +553,8 @@ package ring_model_pkg;
       if (outstanding() != 0)
         return 0;
       foreach (live[i])
-        if (live[i].done && !live[i].outcome_waived && live[i].outcomes < NUM_STOPS - 1)
+        if (live[i].done && !live[i].outcome_waived &&
+            (live[i].outcomes < NUM_STOPS - 1 || (live[i].back_cycle < 0 && !live[i].exempt)))
           return 0;
       for (int s = 0; s < NUM_STOPS; s++)
         for (int r = 0; r < NUM_RAILS; r++)
@@ -591,9 +606,10 @@ package ring_model_pkg;
           end
           continue;
         end
-        if (q.outcomes < NUM_STOPS - 1 && !q.outcome_waived) begin
+        if ((q.outcomes < NUM_STOPS - 1 || (q.back_cycle < 0 && !q.exempt)) && !q.outcome_waived) begin
           if (expect_clean_drain)
-            error($sformatf("%s lost %0d outcomes across the power cycle", q.name(), NUM_STOPS - 1 - q.outcomes));
+            error($sformatf("%s lost %0d outcomes across the power cycle%s", q.name(), NUM_STOPS - 1 - q.outcomes,
+                            q.back_cycle < 0 ? ", and its own outcome never came back" : ""));
           q.outcome_waived = 1;
         end
         table_by_key[q.key] = null;
@@ -631,7 +647,7 @@ package ring_model_pkg;
     function void sample(int s, logic [1:0] req_credit, logic [1:0] snoop_valid, logic [207:0] snoop_data,
                          logic [11:0] snoop_handle, logic [1:0] lresp_credit, logic [3:0] lresp_claim,
                          logic [1:0] cresp_valid, logic [31:0] cresp_data, logic [1:0] ocm_valid,
-                         logic [23:0] ocm_data);
+                         logic [23:0] ocm_data, logic [1:0] ocm_back);
       s_req_credit[s] = req_credit;
       s_snoop_valid[s] = snoop_valid;
       s_snoop_data[s] = snoop_data;
@@ -642,6 +658,7 @@ package ring_model_pkg;
       s_cresp_data[s] = cresp_data;
       s_ocm_valid[s] = ocm_valid;
       s_ocm_data[s] = ocm_data;
+      s_ocm_back[s] = ocm_back;
     endfunction
 
     // ONE CYCLE OF CHECKING AND PLANNING
@@ -650,7 +667,7 @@ package ring_model_pkg;
         for (int r = 0; r < NUM_RAILS; r++) begin
           mature_credits(s, r);
           if (ring_off && (s_req_credit[s][r] || s_snoop_valid[s][r] || s_lresp_credit[s][r] ||
-                           s_cresp_valid[s][r] || s_ocm_valid[s][r]))
+                           s_cresp_valid[s][r] || s_ocm_valid[s][r] || s_ocm_back[s][r]))
             error($sformatf("stop %0d rail %0d output active while the ring is off", s, r));
         end
       for (int s = 0; s < NUM_STOPS; s++)
@@ -668,6 +685,10 @@ package ring_model_pkg;
         for (int r = 0; r < NUM_RAILS; r++)
           if (s_ocm_valid[s][r])
             take_outcome(s, r, s_ocm_data[s][12*r +: 12]);
+      for (int s = 0; s < NUM_STOPS; s++)
+        for (int r = 0; r < NUM_RAILS; r++)
+          if (s_ocm_back[s][r])
+            take_back(s, r);
       for (int s = 0; s < NUM_STOPS; s++)
         for (int r = 0; r < NUM_RAILS; r++)
           if (s_snoop_valid[s][r])
@@ -784,16 +805,19 @@ package ring_model_pkg;
           timed_out[s] = 1;
           continue;
         end
-        case (q.answer_code[s])
-          CODE_SHARED: shared = 1;
-          CODE_OWNER: begin
-            owners++;
-            owner_valid = 1;
-            owner_stop = s;
-          end
-          CODE_RETRY: retry = 1;
-          default: ;
-        endcase
+        // An answer with a win claim loses its owner and shared bits.
+        if (q.qclaim[s] != CLAIM_WIN)
+          case (q.answer_code[s])
+            CODE_SHARED: shared = 1;
+            CODE_OWNER: begin
+              owners++;
+              owner_valid = 1;
+              owner_stop = s;
+            end
+            default: ;
+          endcase
+        if (q.answer_code[s] == CODE_RETRY)
+          retry = 1;
         if (q.answer_error[s])
           err = 1;
         if (q.qclaim[s] < 0)
@@ -805,6 +829,24 @@ package ring_model_pkg;
       end
       if (owners > 1 || q.poisoned)
         err = 1;
+      begin
+        int answered_owner = 0;
+        bit owner_with_win = 0;
+        for (int k = 1; k < NUM_STOPS; k++) begin
+          int s = (q.stop + k) % NUM_STOPS;
+          if (q.deliv_cycle[s] >= 0 && q.answer_cycle[s] >= 0 && q.answer_cycle[s] - q.deliv_cycle[s] <= WINDOW &&
+              q.answer_code[s] == CODE_OWNER) begin
+            answered_owner++;
+            if (q.qclaim[s] == CLAIM_WIN)
+              owner_with_win = 1;
+          end
+        end
+        if (answered_owner > 1) begin
+          owner_pairs++;
+          if (owner_with_win)
+            owner_pairs_won++;
+        end
+      end
       lower = 8'((1 << q.stop) - 1);
       granted = !retry && !win && !err && ((crossing & lower) == 0);
       if (!granted) begin
@@ -853,6 +895,11 @@ package ring_model_pkg;
           note($sformatf("stop %0d rail %0d combined response for unknown tag %0d", s, r, data[7:0]));
         else
           error($sformatf("stop %0d rail %0d combined response for unknown tag %0d", s, r, data[7:0]));
+        // Its outcome pulse still comes in turn.
+        if (back_early[s][r].size() != 0)
+          void'(back_early[s][r].pop_front());
+        else
+          back_waiting[s][r].push_back(null);
         return;
       end
       if (q.done) begin
@@ -896,13 +943,17 @@ package ring_model_pkg;
       else
         retried_total++;
       agent_response(q);
+      cresp_back(q);
     endfunction
 
     // REQUESTER'S AGENT ON ITS COMBINED RESPONSE
+    // A retried request stops claiming here. A granted one claims until its own outcome is
+    // back, and a read for ownership takes the line modified only then.
     function void agent_response(ring_request q);
       int l = q.line;
       if (l >= 0) begin
-        line_own_key[q.stop][q.rail][l] = -1;
+        if (!q.granted || q.exempt || q.back_cycle >= 0)
+          release_line(q);
         if (q.granted && !q.exempt)
           grant_line(q);
       end
@@ -910,6 +961,49 @@ package ring_model_pkg;
         push_reissue(q, now + 16 * (q.attempt + 1) + 4 * q.stop);
       if (l >= 0 && !q.granted && !q.exempt)
         line_waiting[q.stop][q.rail][l] = 1;
+    endfunction
+
+    function void release_line(ring_request q);
+      if (line_own_key[q.stop][q.rail][q.line] == q.key)
+        line_own_key[q.stop][q.rail][q.line] = -1;
+    endfunction
+
+    // The agent claims for a snoop delivered while its own request is queued, in flight, or
+    // granted with its outcome not yet back.
+    function bit claim_open(ring_request own);
+      if (own == null || own.cancelled)
+        return 0;
+      if (!own.done)
+        return 1;
+      return own.granted && own.back_cycle < 0;
+    endfunction
+
+    // Cycle in which the claim interval closed, as the stop judges it, or -1 while open. The
+    // combined response leaves in the cycle the bench sees it; the outcome is back at the stop
+    // one cycle before the agent sees it.
+    function int claim_close(ring_request q);
+      if (!q.done)
+        return -1;
+      if (!q.granted)
+        return q.cresp_cycle;
+      if (q.back_cycle < 0)
+        return -1;
+      return q.back_cycle - 1 > q.cresp_cycle ? q.back_cycle - 1 : q.cresp_cycle;
+    endfunction
+
+    // A granted read for ownership takes the line once its own outcome is back.
+    function void own_line(ring_request q);
+      int l = q.line;
+      int r = q.rail;
+      int s = q.stop;
+      int count = 0;
+      line_state[s][r][l] = LINE_MODIFIED;
+      line_version[s][r][l] = q.own_version;
+      for (int t = 0; t < NUM_STOPS; t++)
+        if (line_state[t][r][l] == LINE_MODIFIED && line_version[t][r][l] == line_version[s][r][l])
+          count++;
+      if (count > 1)
+        error($sformatf("rail %0d line %0d has %0d owners of version %0d", r, l, count, line_version[s][r][l]));
     endfunction
 
     // The claim rules serialize grants on one line, so the reference line follows each grant.
@@ -927,19 +1021,20 @@ package ring_model_pkg;
         line_state[s][r][l] = LINE_SHARED;
         line_version[s][r][l] = ref_version[r][l];
         ref_owner[r][l] = -1;
+        for (int t = 0; t < NUM_STOPS; t++)
+          if (line_state[t][r][l] == LINE_MODIFIED && line_version[t][r][l] == ref_version[r][l])
+            count++;
+        if (count > 1)
+          error($sformatf("rail %0d line %0d has %0d owners of version %0d", r, l, count, ref_version[r][l]));
       end
       else begin
         ref_version[r][l]++;
         ref_owner[r][l] = s;
-        line_state[s][r][l] = LINE_MODIFIED;
-        line_version[s][r][l] = ref_version[r][l];
+        q.own_version = ref_version[r][l];
         settle_cycle[r][l] = now + OUTCOME_BOUND;
+        if (q.back_cycle >= 0)
+          own_line(q);
       end
-      for (int t = 0; t < NUM_STOPS; t++)
-        if (line_state[t][r][l] == LINE_MODIFIED && line_version[t][r][l] == ref_version[r][l])
-          count++;
-      if (count > 1)
-        error($sformatf("rail %0d line %0d has %0d owners of version %0d", r, l, count, ref_version[r][l]));
     endfunction
 
     function void take_outcome(int s, int r, logic [11:0] data);
@@ -973,6 +1068,46 @@ package ring_model_pkg;
           line_state[s][r][l] = LINE_INVALID;
         else if (line_state[s][r][l] == LINE_MODIFIED)
           line_state[s][r][l] = LINE_SHARED;
+      end
+    endfunction
+
+    // OWN OUTCOME BACK
+    // The n-th pulse on ocm_back belongs to the n-th combined response of the rail. It comes
+    // one cycle after the stop before the originator showed the outcome, since the side band
+    // moves one stop a cycle and never waits.
+    function void take_back(int s, int r);
+      if (back_waiting[s][r].size() != 0) begin
+        ring_request q = back_waiting[s][r].pop_front();
+        if (q != null)
+          own_outcome(q, now);
+      end
+      else
+        back_early[s][r].push_back(now);
+    endfunction
+
+    function void cresp_back(ring_request q);
+      if (back_early[q.stop][q.rail].size() != 0)
+        own_outcome(q, back_early[q.stop][q.rail].pop_front());
+      else
+        back_waiting[q.stop][q.rail].push_back(q);
+    endfunction
+
+    function void own_outcome(ring_request q, int cycle);
+      int s = q.stop;
+      int last = (s + NUM_STOPS - 1) % NUM_STOPS;
+      if (!lenient && !q.exempt) begin
+        for (int t = 0; t < NUM_STOPS; t++)
+          if (t != s && (q.ocm_cycle[t] < 0 || q.ocm_cycle[t] >= cycle))
+            error($sformatf("%s own outcome back in cycle %0d before stop %0d showed it", q.name(), cycle, t));
+        if (q.ocm_cycle[last] >= 0 && q.ocm_cycle[last] != cycle - 1)
+          error($sformatf("%s own outcome back %0d cycles after stop %0d showed it, expected 1",
+                          q.name(), cycle - q.ocm_cycle[last], last));
+      end
+      q.back_cycle = cycle;
+      if (q.line >= 0) begin
+        if (q.granted && !q.exempt && q.cmd == CMD_READ_OWN && q.own_version >= 0)
+          own_line(q);
+        release_line(q);
       end
     endfunction
 
@@ -1036,7 +1171,7 @@ package ring_model_pkg;
       end
 
       // Agent answer at delivery
-      o = '{0, -1, 0, 0};
+      o = '{0, -1, 0, 0, -1};
       if (q.directed_id >= 0 && q.attempt == 0 && overrides.exists(q.directed_id * NUM_STOPS + s))
         o = overrides[q.directed_id * NUM_STOPS + s];
       if (o.delay < 0)
@@ -1061,11 +1196,15 @@ package ring_model_pkg;
           code = CODE_SHARED;
         if (line_own_key[s][r][l] >= 0) begin
           ring_request own = table_by_key[line_own_key[s][r][l]];
-          if (own != null && !own.done) begin
+          if (claim_open(own)) begin
             answer[2] = 1;
             answer[10:3] = own.tag[7:0];
           end
         end
+      end
+      if (o.claim_id >= 0 && directed_last.exists(o.claim_id)) begin
+        answer[2] = 1;
+        answer[10:3] = directed_last[o.claim_id].tag[7:0];
       end
       if (retry_permille > 0 && random_range(0, 999) < retry_permille)
         code = CODE_RETRY;
@@ -1129,7 +1268,7 @@ package ring_model_pkg;
       claim_check_t waiting[$];
       foreach (live[i]) begin
         ring_request q = live[i];
-        bit finished = q.done && (q.outcome_waived || q.exempt || q.outcomes == NUM_STOPS - 1);
+        bit finished = q.done && (q.outcome_waived || q.exempt || (q.outcomes == NUM_STOPS - 1 && q.back_cycle >= 0));
         if (q.must_ignore) begin
           if (now - q.issue_cycle > 200)
             table_by_key[q.key] = null;
@@ -1146,11 +1285,13 @@ package ring_model_pkg;
           for (int t = 0; t < NUM_STOPS; t++)
             if (t != q.stop && q.ocm_cycle[t] < 0)
               missing = {missing, $sformatf(" %0d", t)};
+          if (q.back_cycle < 0)
+            missing = {missing, " and its own"};
           error($sformatf("%s outcome missing at stops%s", q.name(), missing));
           q.outcome_waived = 1;
           finished = 1;
         end
-        if (finished && now - q.cresp_cycle > 2 * CLAIM_TAIL)
+        if (finished && now - q.cresp_cycle > KEEP_CYCLES && (claim_close(q) < 0 || now - claim_close(q) > KEEP_CYCLES))
           table_by_key[q.key] = null;
         else
           kept.push_back(q);
@@ -1178,18 +1319,21 @@ package ring_model_pkg;
     endfunction
 
     function bit resolved(ring_request q);
-      return q.cancelled || (q.done && now - q.cresp_cycle > CLAIM_TAIL + 2);
+      return q.cancelled || q.outcome_waived || q.exempt || (claim_close(q) >= 0 && now - claim_close(q) > 3);
     endfunction
 
     // The claim is judged at the cycle the snoop reaches the stop, against the insertion
-    // of the stop's own request and the end of its outstanding time.
+    // of the stop's own request and the end of its claim interval. A cycle either side of
+    // the close is left unchecked, as the bench sees the close only through the ports.
     function void check_claim(claim_check_t c);
       ring_request a = c.snooped;
       ring_request b = c.own;
       int reach;
       int elapsed;
       int expected;
-      if (a.cancelled || b.cancelled || a.ins_cycle < 0 || b.ins_cycle < 0) begin
+      int close;
+      close = claim_close(b);
+      if (a.cancelled || b.cancelled || a.ins_cycle < 0 || b.ins_cycle < 0 || close < 0) begin
         claims_unchecked++;
         return;
       end
@@ -1197,11 +1341,11 @@ package ring_model_pkg;
       elapsed = reach - b.ins_cycle;
       if (elapsed < 0)
         expected = CLAIM_NONE;
-      else if (elapsed == 0 || (reach >= b.cresp_cycle + CLAIM_TAIL - 1 && reach <= b.cresp_cycle + CLAIM_TAIL + 1)) begin
+      else if (elapsed == 0 || (reach >= close - 1 && reach <= close + 1)) begin
         claims_unchecked++;
         return;
       end
-      else if (reach > b.cresp_cycle + CLAIM_TAIL)
+      else if (reach > close)
         expected = CLAIM_NONE;
       else if (elapsed < LAP)
         expected = CLAIM_CROSSING;

@@ -20,6 +20,7 @@ wire [31:0] cresp_data[8];
 logic [1:0] cresp_credit[8];
 wire [1:0] ocm_valid[8];
 wire [23:0] ocm_data[8];
+wire [1:0] ocm_back[8];
 
 // APB, REGULATOR AND TEST PORTS
 logic apb_psel;
@@ -56,7 +57,8 @@ wire [33:0] scan_out;
   .agt``n``_cresp_data(cresp_data[n]), \
   .agt``n``_cresp_credit(cresp_credit[n]), \
   .agt``n``_ocm_valid(ocm_valid[n]), \
-  .agt``n``_ocm_data(ocm_data[n])
+  .agt``n``_ocm_data(ocm_data[n]), \
+  .agt``n``_ocm_back(ocm_back[n])
 
 snoop_ring dut (
   .clk(clk),
@@ -154,7 +156,7 @@ always @(posedge clk) begin
     env.begin_cycle(agt_ready === 1'b1, ring_down);
     for (int s = 0; s < 8; s++)
       env.sample(s, req_credit[s], snoop_valid[s], snoop_data[s], snoop_handle[s], lresp_credit[s],
-                 lresp_claim[s], cresp_valid[s], cresp_data[s], ocm_valid[s], ocm_data[s]);
+                 lresp_claim[s], cresp_valid[s], cresp_data[s], ocm_valid[s], ocm_data[s], ocm_back[s]);
     env.process();
   end
 end
@@ -211,7 +213,7 @@ always @(posedge clk) begin
     if ($isunknown({agt_ready, pwr_ring_req, apb_pready, apb_pslverr, apb_irq}))
       env.error("unknown value on agt_ready, pwr_ring_req or an APB output");
     for (int s = 0; s < 8; s++) begin
-      if ($isunknown({req_credit[s], snoop_valid[s], lresp_credit[s], cresp_valid[s], ocm_valid[s]}))
+      if ($isunknown({req_credit[s], snoop_valid[s], lresp_credit[s], cresp_valid[s], ocm_valid[s], ocm_back[s]}))
         env.error($sformatf("unknown value on a valid or credit output of stop %0d", s));
       for (int r = 0; r < 2; r++) begin
         if (snoop_valid[s][r] === 1'b1 && $isunknown({snoop_data[s][104*r +: 104], snoop_handle[s][6*r +: 6]}))

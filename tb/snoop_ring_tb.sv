@@ -190,6 +190,8 @@ module snoop_ring_tb;
              test_name, env.cresps_total, env.granted_total, env.retried_total, env.snoops_total,
              env.claims_checked, env.claims_unchecked, env.claim_kinds[0], env.claim_kinds[1], env.claim_kinds[2]);
     $display("SUMMARY %0d cycles, %0d requests cancelled at the last rise of agt_ready", watchdog_cycles, env.cancelled_at_rise);
+    $display("SUMMARY two owner answers in %0d combined responses, %0d of them with a win claim", env.owner_pairs,
+             env.owner_pairs_won);
     $display("SUMMARY retries by first cause: no snoop credit %0d, time-out %0d, retry answer %0d, win %0d, lower crossing %0d, error %0d",
              env.retry_causes[0], env.retry_causes[1], env.retry_causes[2], env.retry_causes[3], env.retry_causes[4], env.retry_causes[5]);
     if (env.errors == 0)
@@ -549,6 +551,89 @@ module snoop_ring_tb;
     wait_granted(62, 2000);
     wait_quiet(600);
     $display("line 8 granted %0d times", env.grants_on_line[0][8]);
+
+    // GRANTED REQUEST CLAIMS UNTIL ITS OUTCOME IS BACK
+    // Stop 0 holds line 9 shared. Stop 1's read for ownership G is granted in cycle T + 28, and
+    // stop 4's read R reaches stop 0 before G's outcome does, so stop 0 answers shared. R then
+    // reaches stop 1 after G's combined response but before G's outcome is back there: stop 1
+    // must claim, the claim is a win and R is retried.
+    env.schedule(70, 0, 0, env.now + 5, 9, CMD_READ_SHARED);
+    wait_granted(70, 200);
+    wait_quiet(200);
+    take = env.now + 10;
+    env.schedule(71, 1, 0, take, 9, CMD_READ_OWN, take + 1);
+    env.schedule(72, 4, 0, take + 25, 9, CMD_READ_SHARED, take + 26);
+    wait_cycles(80);
+    a = env.directed_first_attempt(71);
+    b = env.directed_first_attempt(72);
+    if (a == null || b == null || !a.done || !b.done || a.back_cycle < 0)
+      env.error("outcome claim case not answered");
+    else begin
+      if (!(b.deliv_cycle[1] > a.cresp_cycle && b.deliv_cycle[1] < a.back_cycle))
+        env.error($sformatf("outcome claim case not reached: snoop at stop 1 in cycle %0d, own response %0d, outcome back %0d",
+                            b.deliv_cycle[1], a.cresp_cycle, a.back_cycle));
+      if (b.answer_code[0] != CODE_SHARED)
+        env.error("outcome claim case: stop 0 did not answer shared");
+      if (!a.granted || b.qclaim[1] != CLAIM_WIN || b.granted)
+        env.error($sformatf("outcome claim case: claim %s, granted %0d/%0d", claim_name(b.qclaim[1]), a.granted, b.granted));
+    end
+    wait_granted(72, 1000);
+    wait_quiet(600);
+    if (env.line_state[1][0][9] != LINE_SHARED || env.line_state[4][0][9] != LINE_SHARED || env.line_state[0][0][9] != LINE_INVALID)
+      env.error("outcome claim case: line 9 not shared by stops 1 and 4 alone at the end");
+
+    // RETRIED REQUEST STOPS CLAIMING AT ITS COMBINED RESPONSE
+    // Stop 3's request B is retried by stop 5. A snoop from stop 6 reaches stop 3 four cycles
+    // after B's combined response, and stop 3 answers it with a claim on B's tag: the claim
+    // interval is over, so the claim must come back as none.
+    take = env.now + 10;
+    env.override_answer(73, 5, 0, CODE_RETRY, 0, 0);
+    env.override_answer(74, 3, 0, -1, 0, 0, 73);
+    env.schedule(73, 3, 0, take, 10, CMD_READ_OWN, take + 1);
+    env.schedule(74, 6, 0, take + 26, -1, CMD_READ_OWN, take + 27);
+    wait_cycles(80);
+    a = env.directed_first_attempt(73);
+    b = env.directed_first_attempt(74);
+    if (a == null || b == null || !a.done || !b.done)
+      env.error("retried claim case not answered");
+    else begin
+      if (a.granted || !(b.deliv_cycle[3] > a.cresp_cycle + 1 && b.deliv_cycle[3] <= a.cresp_cycle + 8))
+        env.error($sformatf("retried claim case not reached: granted %0d, snoop at stop 3 in cycle %0d, own response %0d",
+                            a.granted, b.deliv_cycle[3], a.cresp_cycle));
+      if (!b.answer_claim[3] || b.qclaim[3] != CLAIM_NONE || !b.granted)
+        env.error($sformatf("retried claim case: claim sent %0d, qualified %s, granted %0d",
+                            b.answer_claim[3], claim_name(b.qclaim[3]), b.granted));
+    end
+    wait_granted(73, 1000);
+    wait_quiet(600);
+
+    // OLD AND NEW OWNER BOTH ANSWER OWNER
+    // Stop 6 owns line 11. Stop 2's read for ownership G is granted, and stop 4's read R
+    // reaches stop 6 before G's outcome, so stop 6 answers owner. R reaches stop 2 before G's
+    // outcome is back, and stop 2 answers owner with its claim in the last window cycle. The
+    // win claim drops stop 2's owner bit: R is retried with stop 6 as owner and no error.
+    env.schedule(75, 6, 0, env.now + 5, 11, CMD_READ_OWN);
+    wait_granted(75, 200);
+    wait_quiet(200);
+    env.override_answer(77, 2, WINDOW, CODE_OWNER, 0, 0);
+    take = env.now + 10;
+    env.schedule(76, 2, 0, take, 11, CMD_READ_OWN, take + 1);
+    env.schedule(77, 4, 0, take + 26, 11, CMD_READ_SHARED, take + 27);
+    wait_cycles(80);
+    a = env.directed_first_attempt(76);
+    b = env.directed_first_attempt(77);
+    if (a == null || b == null || !a.done || !b.done)
+      env.error("two owner case not answered");
+    else begin
+      if (!a.granted || b.answer_code[6] != CODE_OWNER || !b.answer_claim[2])
+        env.error($sformatf("two owner case not reached: granted %0d, stop 6 answered %0d, stop 2 claim %0d",
+                            a.granted, b.answer_code[6], b.answer_claim[2]));
+      if (b.qclaim[2] != CLAIM_WIN || b.granted || b.cresp[14] || !b.cresp[10] || b.cresp[13:11] != 3'd6)
+        env.error($sformatf("two owner case: claim %s, response %04h, expected retried with owner 6 and no error",
+                            claim_name(b.qclaim[2]), b.cresp));
+    end
+    wait_granted(77, 1000);
+    wait_quiet(600);
   endtask
 
   // CREDITS, TIME-OUTS AND A DISABLED STOP
