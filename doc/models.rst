@@ -20,9 +20,9 @@ between cycles.
 
 What it contains:
 
-* one request slot per stop with its reserve bit and outcome side band, home
-  slots, removal by the last snooper and refill of the home slot by its own
-  stop
+* one request slot per stop with its reserve bit, outcome side band and
+  outcome marker, home slots, removal by the last snooper and refill of the
+  home slot by its own stop
 * a waiting request per stop, insertion into a passing slot that is free and
   not reserved for another stop, and a reservation after the head has waited
   two cycles, which only the home stop may take
@@ -35,8 +35,9 @@ What it contains:
 * the claim of each snooper, qualified as none, crossing or win when the snoop
   reaches the stop, and resolution at the originator by ring position as in the
   interface note (Snoops and answers, Combined responses)
-* the outcome side band, which carries each resolution once round the rail, and
-  the agent rule that a snooped line changes only on a granted outcome
+* the outcome side band, which carries each resolution to the last snooper,
+  the marker that takes it the last hop back to the originator, and the agent
+  rule that a snooped line changes only on a granted outcome
 * data sent by the owner when it takes the granted outcome, or read from memory
   when no snooper answered owner
 * the reissue rule, with the wait growing per attempt and per stop number
@@ -45,8 +46,9 @@ Any message that its receiver does not expect in its present state stops the
 run with an error: a snoop from an originator whose previous snoop still waits
 for its outcome, an outcome for a snoop that the stop never took, a fill for a
 requester that does not wait for one, an owner asked for a line that it no
-longer holds, a partial response without a table entry, or an outcome for an
-originator that sent none.
+longer holds, a partial response without a table entry, an outcome for an
+originator that sent none, or an outcome still in the side band when it reaches
+its originator.
 
 Checks:
 
@@ -182,7 +184,7 @@ Measured with four checker threads on a shared machine.
 ======================= =============================== ============ ======== ===============================
 Model                   Command                         States       Time     Result
 ======================= =============================== ============ ======== ===============================
-message                 ``make model``                  2,574,674    149 s    pass, both covers reached
+message                 ``make model``                  2,563,477    178 s    pass, both covers reached
 pipeline                ``make model``                  11,679,754   166 s    pass, nine covers reached
 pipeline, drain         ``make model-drain``            11,679,754   845 s    pass, table can always drain
 ======================= =============================== ============ ======== ===============================
@@ -199,12 +201,12 @@ threads reach the error in different orders.
 ======================== ========== ================================================== ============ ======
 Constant changed         Model      Failure                                            States       Time
 ======================== ========== ================================================== ============ ======
-``OUTCOME_RULE``         message    newest data is kept                                471,420      1 s
-``CLAIM_UNTIL_RETURN``   message    single owner                                       3,130        0 s
-``WIN_MERGED_AS_RETRY``  message    two snoopers answered owner                        1,628,284    5 s
-``OWN_AFTER_RETURN``     message    single owner                                       3,196        0 s
-``RESERVE_RELEASE``      message    ring drains (liveness)                             2,583,144    158 s
-``REISSUE_STEP`` = 0     message    request keeps losing its conflict set              2,456,384    9 s
+``OUTCOME_RULE``         message    newest data is kept                                9,245        0 s
+``CLAIM_UNTIL_RETURN``   message    single owner                                       16,612       0 s
+``WIN_MERGED_AS_RETRY``  message    two snoopers answered owner                        1,718,469    7 s
+``OWN_AFTER_RETURN``     message    single owner                                       3,926        0 s
+``RESERVE_RELEASE``      message    ring drains (liveness)                             2,571,947    183 s
+``REISSUE_STEP`` = 0     message    request keeps losing its conflict set              2,357,850    12 s
 ``LAUNCH_BYPASS``        pipeline   launch reads a stale answer                        299,330      1 s
 ``LATE_MAX`` = 2         pipeline   answer taken for a later snoop under one handle    4,901,773    49 s
 ``ANSWER_FIRST`` = 1     pipeline   answer taken for a later snoop under one handle    1,146,022    9 s
@@ -222,9 +224,9 @@ followed only part of them; this revision follows all that concern the block:
 =========================== =====================================================
 Rule                        State of the RTL
 =========================== =====================================================
-outcome lap                 followed: the last snooper frees the side band, and
-                            the originator counts the last hop and pulses
-                            ``ocm_back`` in the cycle the outcome would be back
+outcome lap                 followed in the form that the message model checks,
+                            with the side band freed by the last snooper and
+                            ``ocm_back`` one cycle later at the originator
 ownership after the lap     agent rule, followed by the bench agents, which take
                             the line at ``ocm_back``
 claim interval              followed: records close at the combined response, or
@@ -246,14 +248,17 @@ The first revision's symptom, two owner answers ending in the error bit, came
 in 5 of 23,021 combined responses of the workload run. The bench now counts
 two owner answers and how many of them carried a win claim.
 
-* **Outcome lap.** The outcome goes once round the request rail and is removed
-  by its originating stop, which gives it to its own agent as well. Any stop
-  may put an outcome into a free side band, including the one that it has
-  just emptied. The RTL keeps the last hop out of the side band: the last
-  snooper frees it, and the originator pulses ``ocm_back`` in the cycle in
-  which the outcome would have come back. A whole lap in the side band cost
-  the workload run an eighth of its throughput (1,875 snoops per 1,000
-  cycles), because the side bands were then full.
+* **Outcome lap.** The outcome travels in the side band as far as the last
+  snooper, which shows it to its agent like every other stop and then frees
+  the side band. The originator counts the outcome back one hop later, in the
+  cycle in which the slot that carried it arrives, and pulses ``ocm_back`` to
+  its agent. The model carries that hop as a marker in the slot outside the
+  side band, and the RTL counts it in the own-request records. Any stop may
+  put an outcome into a free side band, including the one that it has just
+  freed, so the last snooper's own outcome can share a slot with the marker.
+  A whole lap in the side band cost the workload run an eighth of its
+  throughput (1,875 snoops per 1,000 cycles), because the side bands were
+  then full.
 * **Ownership after the lap.** A requester granted a read-for-ownership takes
   the line modified only when its own outcome has come back. Until then a
   sharer that the outcome has not reached still holds a copy.
@@ -487,10 +492,11 @@ Open items
   16 × attempt + 4 × stop, for agents that reissue later than the wait, or for
   a stream of new requests that keeps beating a reissued one. The bench case
   above checks one eight-stop instance.
-* The models carry the outcome through the last hop into the originator; the
-  RTL counts that hop instead (``ocm_back``). The two agree in the cycle and
-  in the order of events, which is all the models read, but no model run
-  covers the RTL's form.
+* The message model follows the RTL's form of the outcome lap. The last
+  snooper frees the side band, and the originator counts the outcome back one
+  hop later. The model carries that hop as a marker in the slot, while the RTL
+  counts it with a timer in its own-request records. The two give the same
+  cycle, but no model run checks the timer itself.
 * Timeouts, retry answers, disabled delivery, combined-response credit stalls
   and the data path are outside the message model. The claim interval rule
   covers a combined response that waits for a credit by argument only.

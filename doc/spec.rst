@@ -747,9 +747,8 @@ This revision follows them (see Claims and request records, and Resolution and
 outcomes):
 
 - The originator's agent learns on ``ocm_back`` when its outcome has been
-  round the rail. The models send the outcome through the last hop as well;
-  the RTL counts the last hop instead, which gives the same cycle and keeps
-  the side band free for the originator's next outcome.
+  round the rail. The last hop is counted, not carried, in the RTL and in the
+  message model, which keeps the side band free for the next outcome.
 - A requester granted a read for ownership takes the line modified only when
   its outcome is back.
 - A granted request stays in its claim interval until its outcome is back,

@@ -35,10 +35,12 @@ MODEL_VARIANTS := outcome_rule claim_until_return win_merged_as_retry \
 outcome_rule.model := ring_messages
 outcome_rule.edit := s/OUTCOME_RULE: true;/OUTCOME_RULE: false;/
 outcome_rule.expect := invariant "newest data is kept" failed
+outcome_rule.threads := 1
 
 claim_until_return.model := ring_messages
 claim_until_return.edit := s/CLAIM_UNTIL_RETURN: true;/CLAIM_UNTIL_RETURN: false;/
 claim_until_return.expect := invariant "single owner" failed
+claim_until_return.threads := 1
 
 win_merged_as_retry.model := ring_messages
 win_merged_as_retry.edit := s/WIN_MERGED_AS_RETRY: true;/WIN_MERGED_AS_RETRY: false;/
@@ -82,6 +84,11 @@ $(MODEL_BUILD)/without_%.m: model/ring_messages.m model/stop_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e '$($*.edit)' model/$($*.model).m > $@
 	! cmp -s model/$($*.model).m $@
+
+# Where a variant breaks several properties, threads race to report the first, so
+# those variants run on one thread, which always finds the one expected.
+$(MODEL_BUILD)/without_%.c: $(MODEL_BUILD)/without_%.m
+	rumur --threads $(or $($*.threads),$(MODEL_THREADS)) --output $@ $<
 
 $(MODEL_BUILD)/without_%.log: $(MODEL_BUILD)/without_%.run
 	! timeout $(MODEL_TIME_LIMIT) $< > $@.part 2>&1

@@ -40,6 +40,9 @@ type
     outcome_valid: boolean;    -- outcome side band
     outcome_origin: stop_t;
     outcome_granted: boolean;
+    outcome_return_valid: boolean;   -- last hop, outside the side band
+    outcome_return_origin: stop_t;
+    outcome_return_granted: boolean;
   end;
 
   request_t: record
@@ -129,6 +132,7 @@ begin
            | slots[s].valid
            | slots[s].reserve
            | slots[s].outcome_valid
+           | slots[s].outcome_return_valid
            | exists o: stop_t do snoops[s][o].valid endexists
          endexists;
 end;
@@ -372,36 +376,56 @@ begin
   endif;
 end;
 
+-- The last snooper frees the side band and leaves a marker in the slot, which
+-- counts the outcome back at the originator one hop later.
 procedure take_outcome(s: stop_t; k: slot_number_t);
 var o: stop_t;
 begin
   o := slots[k].outcome_origin;
   if o = s then
-    -- back at the originator after one lap
-    if outcomes[s].state != OUTCOME_TRAVELLING then
-      error "outcome returns to an originator that sent none";
+    error "outcome reaches its originator in the side band";
+  endif;
+  if !snoops[s][o].valid then
+    error "outcome for a snoop that the stop never took";
+  endif;
+  if !snoops[s][o].answered then
+    error "outcome before the answer";
+  endif;
+  if slots[k].outcome_granted & OUTCOME_RULE then
+    apply_snoop(s, o);
+  endif;
+  clear_snoop(s, o);
+
+  if (o + STOPS - 1) % STOPS = s then
+    if slots[k].outcome_return_valid then
+      error "second outcome marker in one slot";
     endif;
-    if slots[k].outcome_granted & requests[s].phase = FILL then
-      requests[s].outcome_back := true;
-      complete_if_ready(s);
-    endif;
-    outcomes[s].state := NO_OUTCOME;
-    undefine outcomes[s].granted;
+    slots[k].outcome_return_valid := true;
+    slots[k].outcome_return_origin := o;
+    slots[k].outcome_return_granted := slots[k].outcome_granted;
     slots[k].outcome_valid := false;
     undefine slots[k].outcome_origin;
     undefine slots[k].outcome_granted;
-  else
-    if !snoops[s][o].valid then
-      error "outcome for a snoop that the stop never took";
-    endif;
-    if !snoops[s][o].answered then
-      error "outcome before the answer";
-    endif;
-    if slots[k].outcome_granted & OUTCOME_RULE then
-      apply_snoop(s, o);
-    endif;
-    clear_snoop(s, o);
   endif;
+end;
+
+procedure take_outcome_return(s: stop_t; k: slot_number_t);
+begin
+  if slots[k].outcome_return_origin != s then
+    error "outcome marker passes its originator";
+  endif;
+  if outcomes[s].state != OUTCOME_TRAVELLING then
+    error "outcome returns to an originator that sent none";
+  endif;
+  if slots[k].outcome_return_granted & requests[s].phase = FILL then
+    requests[s].outcome_back := true;
+    complete_if_ready(s);
+  endif;
+  outcomes[s].state := NO_OUTCOME;
+  undefine outcomes[s].granted;
+  slots[k].outcome_return_valid := false;
+  undefine slots[k].outcome_return_origin;
+  undefine slots[k].outcome_return_granted;
 end;
 
 procedure insert_request(s: stop_t; k: slot_number_t);
@@ -427,6 +451,11 @@ var k: slot_number_t;
 begin
   k := slot_at(s);
   freed := false;
+
+  -- outcome back at the originator
+  if slots[k].outcome_return_valid then
+    take_outcome_return(s, k);
+  endif;
 
   -- outcome side band
   if slots[k].outcome_valid then
@@ -480,6 +509,7 @@ begin
     slots[k].valid := false;
     slots[k].reserve := false;
     slots[k].outcome_valid := false;
+    slots[k].outcome_return_valid := false;
   endfor;
   for s: stop_t do
     undefine requests[s];
