@@ -268,8 +268,8 @@ Meeting                            Outcome
 ================================== ===========================================
 two requests to one line cross     the lower-numbered originator wins, the other is retried
 a request meets an older one       the older one wins (win claim)
-a request meets a granted one      the granted one claims until ``ocm_back``; the request is retried
-old and new owner both answer      the new owner's answer carries a win claim and is dropped; retry, no error
+a request meets a granted one      the granted one claims until ``ocm_back``, and the request is retried
+old and new owner both answer      the new owner's win claim drops its owner bit, and the request is retried without error
 three or more cross                all may be retried, the reissue wait spreads them
 a slot is offered to two stops     the first stop on the rail that may use it takes it
 two answers to one handle          the first is taken, the second discarded
