@@ -398,7 +398,12 @@ Top level
 Agent ports and clamps
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Agent inputs are registered in the top, in the strip next to its stop.
+Agent inputs are registered in the top, in the strip next to its stop. The
+reset and the sequencer's hold clear the valid and credit registers at once,
+and the data registers a cycle later from a copy kept in each port, because
+the reset net from the spine to all 2,000 or so port registers missed setup by
+up to 8 ps after routing (top-route-02). No data register is read in that
+cycle, since every valid is clear.
 Stop outputs to the agents leave stop registers, pass a clamp and an output
 buffer in the top and leave the block in the same cycle. Each stop output
 that enters the top passes a clamp made of ordinary cells in a wrapper module

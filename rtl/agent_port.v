@@ -28,23 +28,40 @@ module agent_port (
 
     wire clear = rst | hold;
 
+    // VALIDS AND CREDITS
     always @(posedge clk) begin
         if (clear) begin
             req_valid <= 2'b00;
-            req_data <= 202'd0;
             snoop_credit <= 2'b00;
             lresp_valid <= 2'b00;
-            lresp_handle <= 12'd0;
-            lresp_data <= 24'd0;
             cresp_credit <= 2'b00;
         end else begin
             req_valid <= agt_req_valid & {2{take_req}};
-            req_data <= agt_req_data;
             snoop_credit <= agt_snoop_credit;
             lresp_valid <= agt_lresp_valid;
+            cresp_credit <= agt_cresp_credit;
+        end
+    end
+
+    // DATA
+    // The data registers clear one cycle after the valids, from a copy of the clear kept in
+    // this port, so that the reset and hold nets from the spine reach only the valid and credit
+    // registers. No data is read in that cycle, since every valid is then low.
+    reg data_clear;
+
+    always @(posedge clk) begin
+        data_clear <= clear;
+    end
+
+    always @(posedge clk) begin
+        if (data_clear) begin
+            req_data <= 202'd0;
+            lresp_handle <= 12'd0;
+            lresp_data <= 24'd0;
+        end else begin
+            req_data <= agt_req_data;
             lresp_handle <= agt_lresp_handle;
             lresp_data <= agt_lresp_data;
-            cresp_credit <= agt_cresp_credit;
         end
     end
 
