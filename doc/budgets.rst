@@ -176,6 +176,13 @@ The sum, about 1 mV, leaves room for a power figure twice our estimate. The
 straps take 4% of the M5 tracks and 11% of the M6 tracks. These figures are
 estimates until the drop of the routed tile is measured.
 
+The estimate holds only where every rail meets a strap of its net within half
+a pitch. At an edge of the core the regular pattern can leave up to 5 um of
+rail past the last strap of one net, and the ring port buffers there draw the
+most current, so the grid adds one strap of that net 0.3 um inside the edge.
+Which net needs it depends on the core width. At 115.7 um VDD_RING missed it
+in the east and the drop rose to 0.53% (stop-signoff-03).
+
 Scan
 ----
 
