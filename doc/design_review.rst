@@ -166,10 +166,13 @@ as well as the plan.
        claim is judged none although the request was outstanding when the
        snoop passed.
      - serious
-     - A request counts as outstanding for claims until 8 cycles after its
-       combined response left, and the stop keeps its record until the last
-       claim judged against it can arrive.
-     - ``conflict``
+     - A request stays in its claim interval until its combined response has
+       left and, when granted, its outcome is back (``ocm_back``), and the
+       stop keeps its record 15 cycles past that, so the last claim judged
+       against it can still arrive.
+     - ``conflict`` (claim answered after the claimed response left, granted
+       request claims until its outcome is back, claim on a retried request
+       after its response), message model
    * - S3
      - An agent sends a request in the cycle in which ``agt_ready`` falls,
        having seen it high the cycle before. The request is neither taken nor

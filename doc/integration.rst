@@ -65,13 +65,19 @@ note:
 - Send a request on the rail that bit 0 of its line address selects, only
   with a request credit and only while ``agt_ready`` was high in the cycle
   before.
-- Keep tags unique among its requests on a rail until their combined
-  responses arrive.
+- Keep tags unique among its requests on a rail until their claim intervals
+  close, that is until the combined response for a retried request, and until
+  its ``ocm_back`` pulse as well for a granted one.
 - Answer each snoop with its handle within 4 cycles of the snoop at the
   output, and return snoop and combined-response credits as buffers free.
-- Take one outcome per rail in every cycle. There is no credit on outcomes.
+- Take one outcome and one ``ocm_back`` pulse per rail in every cycle. There
+  is no credit on either. The *n*-th pulse belongs to the *n*-th combined
+  response on the rail.
 - Change the state of a snooped line only on a granted outcome for the
   request that snooped it.
+- Set the claim in every answer about a line while its own request to that
+  line is queued, in flight, or granted with its ``ocm_back`` pulse not yet
+  seen, and take a line granted for ownership only at that pulse.
 - After a retry, wait 16 x *attempt* + 4 x *stop* cycles before reissuing.
 - When ``agt_ready`` falls and rises again, reissue every request that has no
   combined response, drop pending snoops and answers, and start all credit
@@ -169,9 +175,9 @@ Known limitations
   Alone on the ring it reaches about 6 requests per round trip of 28 cycles
   on each rail.
 - A request that snoops a new owner after its grant and the old owner before
-  the granted outcome has reached it sees two owners. Its combined response
-  carries the error bit and it is retried (5 times in 23,021 responses of the
-  workload run).
+  the granted outcome has reached it is retried by the new owner's win claim,
+  which also drops that answer's owner bit, so the response names the old
+  owner and carries no error. This depends on the agents' claim rule above.
 - The in-flight table keeps no class field, although the requirements list
   it among the table's contents, because no function of the stop reads it.
 - Configuration writes take effect within 12 ``pclk`` cycles, and status
