@@ -26,25 +26,28 @@ outside. The width is then rounded up to whole 0.054 um sites.
 ============================== ================ ==============================
 Figure                         Value            Source
 ============================== ================ ==============================
-cells                          26,388           synthesis
-flops                          5,063            synthesis, all of them scanned
+cells                          27,225           synthesis
+flops                          5,233            synthesis, all of them scanned
 clock gates                    96               synthesis (ICGx1)
-cell area                      3,567 um2        synthesis
-scan twins                     +369 um2         5,063 flops
-sized area                     3,936 um2
-core at 62%                    6,349 um2        114.16 x 55.62 um, 206 rows
+cell area                      3,685 um2        synthesis
+scan twins                     +381 um2         5,233 flops
+sized area                     4,067 um2
+core at 62%                    6,561 um2        115.72 x 56.70 um, 210 rows
 margin                         1.08 um          four rows, at every edge
-die                            116.32 x 57.78   2.01 : 1
-placed utilization             66.6%            cells and taps over the core
+die                            117.88 x 58.86   2.00 : 1
+placed utilization             67.0%            cells and taps over the core
 ============================== ================ ==============================
 
 Utilization in this note means the sized area over the core, which is what
-sets the cost of eight copies. Taps, port buffers and timing repair add 4.6
+sets the cost of eight copies. Taps, port buffers and timing repair add 5.0
 points by the end of placement, and the clock tree and hold repair will add
 more. The floorplan check allows the placed figure up to 69%.
 
 The tile is 22% wider and 22% taller than the planning outline of 95 x 47.5
-um, which assumed 3,700 flops. At 48 table entries per rail it holds 5,063.
+um, which assumed 3,700 flops. At 48 table entries per rail it holds 5,233.
+These figures are those of the final RTL (stop-route-07). The first synthesis
+of the same table depth had 26,388 cells and 5,063 flops, and the records of
+the claim interval added the rest.
 
 Pins
 ----
@@ -123,7 +126,7 @@ and ``scan_en``, ``test_mode`` and ``scan_in`` from the top's test ports and
 chains, all through the spine and up to about 60 um of buffered wire. They get
 350 ps and the stop keeps 620 ps. ``stop_rst`` leaves the last register of the
 reset pipeline under the stop's spine pins and gets 250 ps, so the stop keeps
-720 ps for the reset tree over its 5,063 flops. ``sts_*`` and ``scan_out``
+720 ps for the reset tree over its 5,233 flops. ``sts_*`` and ``scan_out``
 feed the top's counters and chain clamps, and the stop takes 300 ps for them,
 an output delay of 670 ps.
 
@@ -160,7 +163,7 @@ Power grid
 
 The tile's share of the static drop is 0.4% of the supply, 2.8 mV at 0.7 V.
 We estimate 15 mW at the workload, about 21 mA on VDD_RING, most of it in the
-clock of 5,063 flops. The grid has M1 and M2 rails under every row, M5 straps
+clock of 5,233 flops. The grid has M1 and M2 rails under every row, M5 straps
 and M6 straps, both at a 5.4 um pitch, and the M6 straps are the tile's supply
 pins.
 
@@ -186,7 +189,7 @@ in the east and the drop rose to 0.53% (stop-signoff-03).
 Scan
 ----
 
-The tile has four chains of 1,266 flops (one of 1,265), cut from the first
+The tile has four chains of 1,309 flops (one of 1,306), cut from the first
 placement into four strips from west to east. A chain climbs the west half of
 its strip and comes down the east half, so both of its ends lie near the scan
 pins on the south edge. The scan flop SDFH has only QN, so the shifted bit is

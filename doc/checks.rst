@@ -166,56 +166,51 @@ estimate_bad_def      a DEF with a cell that the kit lacks                     t
 Results
 -------
 
-The last run used the routed top of 07:19 and the routed stop of 07:07 on
-the default inputs above, with the placed DEFs of both levels. Every check
-passed and every bad case was refused (``make checks``, 3 minutes on four
-threads).
+The last run used the routed top of top-route-04 and the routed stop of
+stop-route-07 on the default inputs above, with the placed DEFs of both levels
+(``runs/checks-final.txt``). Every check passed and every bad case was refused
+(``make checks``, 5 minutes on four threads).
 
 ========================= ===========================================================
 Check                     Result
 ========================= ===========================================================
-clamps, ring nets         2,752 of the 5,160 stop output bits, all without a top cell
-clamps, outputs           2,408 clamped outputs, each entering only its own wrappers
-clamps, enables           2,408 nets leave the wrappers, all held by the enable and
+clamps, ring nets         2,752 of the 5,176 stop output bits, all without a top cell
+clamps, outputs           2,424 clamped outputs, each entering only its own wrappers
+clamps, enables           2,424 nets leave the wrappers, all held by the enable and
                           released in test mode, and each stop is isolated by its
                           own ``u_iso_controlN`` register
 power cycle               pass, 2,196 cycles with every stop output unknown, with
-                          the stops as netlists and again as RTL
-reset                     pass, 396 cycles checked, none with an unknown control
-                          output
-scan, stop                4 chains of 1,266, 1,266, 1,266 and 1,265 flops, all pass
-scan, top                 34 chains and 43,612 scan flops, all pass, with chain 32
-                          of 2,655 and chain 33 of 453 flops (Verilator gave the same
-                          on the routed top of 07:02)
-stop utilization          61.99% at sizing, 66.6% placed, 69.9% routed
-SLVT share                15.8% in the stop, 0% in the top
-channels                  2.484 um between stops in both rows, U-turns 9.180 um
-                          (west) and 9.126 um (east)
+                          the stops as netlists
+reset                     pass, no unknown control output after reset
+scan, stop                4 chains of 1,309, 1,309, 1,309 and 1,306 flops, all pass
+scan, top                 34 chains and 44,980 scan flops, all pass, with chain 32
+                          of 2,663 and chain 33 of 453 flops
+stop utilization          61.98% at sizing, 67.0% placed, 69.8% routed
+SLVT share                15.4% in the stop, 0% in the top
+channels                  2.214 um between stops in both rows, U-turns 9.342 um
+                          (west) and 9.288 um (east)
 layers                    signals up to M6 in the stop and M7 in the top, M8 and
                           M9 with VDD, VDD_RING and VSS only
 flat timing               pass in all four sessions, below
 ========================= ===========================================================
 
-Flat timing in func, worst slack in ps. In shift the whole design has 510.9
-ps of setup at SS and 5.1 ps of hold at FF.
+Flat timing in func, worst slack in ps. In shift the whole design has 466.3
+ps of setup at SS and 4.8 ps of hold at FF.
 
 =========================== ========= ======== ========= ========
 Group                       setup SS  hold SS  setup FF  hold FF
 =========================== ========= ======== ========= ========
-whole design                42.5      19.4     282.3     5.1
-12 hops in the rows         185.1     79.1     516.6     38.6
-4 U-turns                   147.5     109.7    486.2     63.4
-stop outputs into the top   61.6      90.8     361.2     43.5
-top into stop inputs        53.1      109.8    457.4     31.7
-2,321 ``agt*`` outputs      79.4               288.2
+whole design                40.4      17.5     281.7     4.8
+12 hops in the rows         189.3     74.6     522.8     39.1
+4 U-turns                   168.0     107.8    497.1     59.2
+stop outputs into the top   67.9      89.5     360.0     46.6
+top into stop inputs        40.4      70.5     453.8     18.6
+2,337 ``agt*`` outputs      59.7               281.7
 =========================== ========= ======== ========= ========
 
-The worst setup path of the whole design at SS lies in the top (from
-``u_cfg_shadow`` to the isolation register of stop 7), and the worst hold
-path at FF lies inside a stop, on a scan input. Timed on the placed data of
-both levels instead, with estimated parasitics and ideal clocks, the top
-misses setup in func at SS by 93.4 ps on a path from the sequencer to the
-isolation register of stop 7.
+The worst setup path of the whole design at SS runs from an agent-port data
+register of stop 2 into the stop, and the worst hold path at FF lies inside a
+stop, on a scan input.
 
 Limits
 ------

@@ -11,8 +11,8 @@ and the spine between the rows. The floorplan script
 abstract and the synthesized netlist, so the same script serves each new stop
 outline.
 
-The figures below are those of the routed stop, 116.316 x 57.78 um, at
-IFT_DEPTH 48. The last section compares them with the earlier outlines.
+The figures below are those of the final routed stop, 117.882 x 58.86 um, at
+IFT_DEPTH 48 (stop-route-07 and top-route-04). The last section compares them with the earlier outlines.
 
 Die outline
 -----------
@@ -26,32 +26,32 @@ stops.
 Part along x                Size (um)   Reason
 =========================== =========== ==========================================
 west U-turn channel         9.072       9 um set, rounded to sites, then on track
-four stops                  4 x 116.316 stop outline
-three channels in a row     3 x 2.484   row pitch rounded up to the track period
-lower row offset            0.108       puts the R180 pins on the M5 tracks
+four stops                  4 x 117.882 stop outline
+three channels in a row     3 x 2.214   row pitch rounded up to the track period
+lower row offset            0.270       puts the R180 pins on the M5 tracks
 east U-turn channel         9.018       9 um set, rounded to sites
-**die width**               490.914
+**die width**               496.530
 =========================== =========== ==========================================
 
 =========================== =========== ==========================================
 Part along y                Size (um)   Reason
 =========================== =========== ==========================================
 core margin, south          1.08        four rows
-south strip                 4.32        16 rows, see Strips
+south strip                 5.40        20 rows, see Strips
 halo                        0.54
-lower stop row              57.78       stop outline
+lower stop row              58.86       stop outline
 halo                        0.54
 spine                       10.80       40 rows, see Spine
 halo                        0.54
-upper stop row              57.78       stop outline
+upper stop row              58.86       stop outline
 halo                        0.54
 north strip                 3.51        13 rows
 core margin, north          1.08
-**die height**              138.51
+**die height**              141.75
 =========================== =========== ==========================================
 
-The die is therefore 490.9 x 138.5 um, 67,996 um2, of which the stops take
-53,766 um2 (79%). Both U-turn channels stay under the 10 um that the
+The die is therefore 496.5 x 141.8 um, 70,383 um2, of which the stops take
+55,508 um2 (79%). Both U-turn channels stay under the 10 um that the
 specification allows.
 
 Stops
@@ -65,10 +65,10 @@ can therefore land on its M4 tracks only every 2.16 um in y and on its M5
 tracks every 0.432 um in x. R180 moves the pins by part of a track against
 R0, so the script searches each row apart and takes the nearest legal place.
 
-The stop plus the 2.16 um channel that we ask for is 118.476 um, which is not
-a whole number of track periods, and the stops after the first in a row then
-missed their tracks. The script now rounds the row pitch up to 275 periods
-(118.8 um), so the channel in a row is 2.484 um.
+The stop plus the 2.16 um channel that we ask for is 120.042 um, which is not
+a whole number of track periods, and the stops after the first in a row would
+then miss their tracks. The script rounds the row pitch up to 278 periods
+(120.096 um), so the channel in a row is 2.214 um.
 
 ======= ========= ========= ======
 Stop    x (um)    y (um)    Orient
@@ -89,7 +89,7 @@ Channels
 --------
 
 A hop between neighbours in a row is a straight M4 wire between pins at the
-same height, so the 2.484 um channel only has to give the router room to reach
+same height, so the 2.214 um channel only has to give the router room to reach
 both pins. A U-turn carries 344 wires (258 on the request rail, 86 on the
 partial-response rail) vertically past the row end. M3, M5 and M7 give 64
 tracks per um, and the M7 supply straps take about a third of M7, so the 9 um
@@ -104,17 +104,18 @@ of them.
 Strips
 ------
 
-Each strip segment spans one stop and one channel, 118.8 um. It holds the
+Each strip segment spans one stop and one channel, 120.096 um. It holds the
 stop's agent-port registers, its clamps, its clamp enable register
 (``u_iso_controlN``) and one buffer for every one of its 536 agent pins. The
-worst segment holds 188.7 um2, with every flop counted as its scan twin and
+worst segment holds 189.4 um2, with every flop counted as its scan twin and
 every port buffer as a BUFx2. At 50% this needs 3.18 um, or 12 rows. A strip
 must also hold one M8 pair of VDD and VSS, which the grid generator places
 only where 3.4 um are free, so the north strip takes 13 rows (3.51 um). The
-south strip takes 3 more rows, because the lower row can only sit on its
-tracks 2.16 um apart, and it ends at 16 rows (4.32 um).
+south strip takes 7 more rows, because the lower row can only sit on its
+tracks 2.16 um apart, and it ends at 20 rows (5.40 um).
 
-After placement the north strip segments are 48% full and the south ones 38%.
+After placement in top-route-01 the north strip segments were 48% full and the
+south ones 38%. The final south strip has four rows more.
 The hold buffers on the agent inputs (see Clock tree) are added later, once
 the fences are lifted.
 
@@ -194,7 +195,7 @@ Scan
 The top's 3,108 flops become scan flops after the floorplan and are stitched
 by location after a first placement, in two chains:
 
-* chain 32, the 2,655 clk flops, runs as a loop from the west pins along the
+* chain 32, the 2,663 clk flops, runs as a loop from the west pins along the
   north strip, takes the spine's flops where it passes the middle, and comes
   back along the south strip
 * chain 33, the 453 pclk flops of the APB block, runs column by column through
@@ -312,14 +313,17 @@ configuration carries the same points.
 Earlier outlines
 ----------------
 
-============================== ============== ============== ==============
-Figure                         Planning       First tile     Routed tile
-============================== ============== ============== ==============
-stop (um)                      95.04 x 47.52  110.32 x 55.08 116.32 x 57.78
-die (um)                       404.9 x 120.2  465.9 x 133.9  490.9 x 138.5
-channel in a row (um)          2.16           2.16           2.484
-U-turn channels (um)           9.07, 9.02     9.07, 9.02     9.07, 9.02
-north and south strip rows     15, 22         14, 18         13, 16
-spine rows                     40             40             40
-bumps                          8 x 3          9 x 3          10 x 3
-============================== ============== ============== ==============
+============================== ============== ============== ============== ==============
+Figure                         Planning       First tile     Routed tile    Final tile
+============================== ============== ============== ============== ==============
+stop (um)                      95.04 x 47.52  110.32 x 55.08 116.32 x 57.78 117.88 x 58.86
+die (um)                       404.9 x 120.2  465.9 x 133.9  490.9 x 138.5  496.5 x 141.8
+channel in a row (um)          2.16           2.16           2.484          2.214
+U-turn channels (um)           9.07, 9.02     9.07, 9.02     9.07, 9.02     9.07, 9.02
+north and south strip rows     15, 22         14, 18         13, 16         13, 20
+spine rows                     40             40             40             40
+bumps                          8 x 3          9 x 3          10 x 3         10 x 3
+============================== ============== ============== ============== ==============
+
+The final tile is the routed tile after the claim-interval records were
+added to the RTL.

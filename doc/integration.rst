@@ -190,7 +190,7 @@ Open items
 - The minimum ``rst_n`` pulse in ``clk`` cycles, which follows from the depth
   of the reset pipeline.
 - Chain lengths and polarity from the stitched netlist. The stop's four
-  chains hold 1,266, 1,266, 1,266 and 1,265 scan flops, and every stage
+  chains hold 1,309, 1,309, 1,309 and 1,306 scan flops, and every stage
   inverts, because the scan flop has only an inverted output.
 - Figures from the first synthesis and layout, in place of the estimates
   above.

@@ -604,10 +604,12 @@ Source              Cell area     Outline area  Outline at 2:1
 =================== ============= ============= ============================
 planning estimate   2,800 um2     4,516 um2     95.04 x 47.52 um
 first synthesis     3,936 um2     6,349 um2     116.32 x 57.78 um
+final RTL           4,067 um2     6,561 um2     117.88 x 58.86 um
 =================== ============= ============= ============================
 
-The first synthesis at ``IFT_DEPTH`` = 48 has 5,063 flops and 26,388 cells,
-and its area counts the scan flops (runs/stop-place-01.rst). The outline area
+The first synthesis at ``IFT_DEPTH`` = 48 has 5,063 flops and 26,388 cells
+(the final RTL 5,233 and 27,225),
+and its area counts the scan flops (run stop-place-01). The outline area
 is the cell area over 0.62. At 2:1 the width is the square
 root of twice that area, 95.04 um or 1,760 sites of 0.054 um, and the height
 47.52 um or 176 rows of 0.27 um.
@@ -734,7 +736,7 @@ Protocol models
 
 Two Murphi models check the protocol, and ``make model`` runs them. They were
 written beside the RTL rather than ahead of it. Their contents, reductions,
-results and counterexamples are in the models note (doc/models.rst).
+results and counterexamples are in the models note.
 
 - The message model has three stops on one rail, with the agents' line
   states, claims, outcomes and reissue waits, the slot rules and the
