@@ -634,6 +634,51 @@ module snoop_ring_tb;
     end
     wait_granted(77, 1000);
     wait_quiet(600);
+
+    // CLAIM ON A CLOSED REQUEST AT THE LAST SNOOPER
+    // As in the retried claim case, but on rail 1 and at stop 0, the last snooper of stop 1's
+    // requests, with the answer in the last window cycle, so that the launch judges the claim
+    // from the answer inputs rather than the table.
+    take = env.now + 10;
+    env.override_answer(78, 5, 0, CODE_RETRY, 0, 0);
+    env.override_answer(79, 0, WINDOW, -1, 0, 0, 78);
+    env.schedule(78, 0, 1, take, 12, CMD_READ_OWN, take + 1);
+    env.schedule(79, 1, 1, take + 24, -1, CMD_READ_OWN, take + 25);
+    wait_cycles(80);
+    a = env.directed_first_attempt(78);
+    b = env.directed_first_attempt(79);
+    if (a == null || b == null || !a.done || !b.done)
+      env.error("last snooper claim case not answered");
+    else begin
+      if (a.granted || !(b.deliv_cycle[0] > a.cresp_cycle + 1 && b.deliv_cycle[0] <= a.cresp_cycle + 8) ||
+          b.answer_cycle[0] - b.deliv_cycle[0] != WINDOW)
+        env.error($sformatf("last snooper claim case not reached: granted %0d, snoop at stop 0 in cycle %0d, own response %0d, answer %0d",
+                            a.granted, b.deliv_cycle[0], a.cresp_cycle, b.answer_cycle[0]));
+      if (!b.answer_claim[0] || b.qclaim[0] != CLAIM_NONE || !b.granted)
+        env.error($sformatf("last snooper claim case: claim sent %0d, qualified %s, granted %0d",
+                            b.answer_claim[0], claim_name(b.qclaim[0]), b.granted));
+    end
+    wait_granted(78, 1000);
+    wait_quiet(600);
+
+    // EVERY LAST SNOOPER ANSWERS OWNER
+    // For each stop and rail, the request's last snooper first takes line 14 for ownership, and
+    // then answers owner to the originator's read. Its answer reaches the launch through the
+    // table, and the combined response must name it as owner.
+    for (int r = 0; r < NUM_RAILS; r++)
+      for (int o = 0; o < NUM_STOPS; o++) begin
+        int last = (o + NUM_STOPS - 1) % NUM_STOPS;
+        int id = 80 + 2 * (8 * r + o);
+        env.schedule(id, last, r, env.now + 5, 14, CMD_READ_OWN);
+        wait_granted(id, 400);
+        wait_quiet(400);
+        env.schedule(id + 1, o, r, env.now + 5, 14, CMD_READ_SHARED);
+        wait_answered(id + 1, 400);
+        a = env.directed_first_attempt(id + 1);
+        if (a == null || !a.done || !a.granted || !a.cresp[10] || int'(a.cresp[13:11]) != last)
+          env.error($sformatf("last snooper %0d on rail %0d: read from stop %0d not granted with it as owner", last, r, o));
+        wait_quiet(400);
+      end
   endtask
 
   // CREDITS, TIME-OUTS AND A DISABLED STOP
