@@ -17,7 +17,6 @@ ASPECT = 2.0
 ASPECT_TOLERANCE = 0.02
 TOP_LAYER = 6
 CHAINS = 4
-CHAIN_SPREAD = 1
 
 EDGES = [
     (r"^(req_in|presp_out)_", "west"),
@@ -289,8 +288,12 @@ def check_chains(report, design, masters):
                  f"{len(lengths)} chains from scan_in to scan_out, target {CHAINS} {faults[:2]}")
     report.check("chain cover", len(seen) == len(scan_flops) and not plain_flops,
                  f"{len(seen)} of {len(scan_flops)} scan flops on chains, {len(plain_flops)} flops without scan")
+    # Shift takes as many cycles as the longest chain, so balance means that no chain is longer
+    # than the flops shared out evenly.
     if lengths:
-        report.check("chain balance", max(lengths) - min(lengths) <= CHAIN_SPREAD, f"lengths {lengths}")
+        shortest_possible = -(-len(seen) // CHAINS)
+        report.check("chain balance", max(lengths) <= shortest_possible,
+                     f"lengths {lengths}, longest allowed {shortest_possible}")
 
 
 def main():
