@@ -66,62 +66,62 @@ output_ns = [0.0, 0.45]
 # stop draws the power that the tile's own sign-off measured in the same
 # workload, since its timing view carries none.
 [power]
-macro_mw.ring_stop = 11.9
+macro_mw.ring_stop = 12.2
 sources.VDD_RING = [
-    ["M9", 27.124, 12.855], ["M9", 27.124, 16.055], ["M9", 27.124, 19.255], ["M9", 27.124, 22.455], ["M9", 27.124, 25.655],
-    ["M9", 17.124, 12.855], ["M9", 17.124, 16.055], ["M9", 17.124, 19.255], ["M9", 17.124, 22.455], ["M9", 17.124, 25.655],
-    ["M9", 177.124, 12.855], ["M9", 177.124, 16.055], ["M9", 177.124, 19.255], ["M9", 177.124, 22.455], ["M9", 177.124, 25.655],
-    ["M9", 167.124, 12.855], ["M9", 167.124, 16.055], ["M9", 167.124, 19.255], ["M9", 167.124, 22.455], ["M9", 167.124, 25.655],
-    ["M9", 327.124, 12.855], ["M9", 327.124, 16.055], ["M9", 327.124, 19.255], ["M9", 327.124, 22.455], ["M9", 327.124, 25.655],
-    ["M9", 317.124, 12.855], ["M9", 317.124, 16.055], ["M9", 317.124, 19.255], ["M9", 317.124, 22.455], ["M9", 317.124, 25.655],
-    ["M9", 477.124, 12.855], ["M9", 477.124, 16.055], ["M9", 477.124, 19.255], ["M9", 477.124, 22.455], ["M9", 477.124, 25.655],
-    ["M9", 467.124, 12.855], ["M9", 467.124, 16.055], ["M9", 467.124, 19.255], ["M9", 467.124, 22.455], ["M9", 467.124, 25.655],
-    ["M9", 127.124, 62.855], ["M9", 127.124, 66.055], ["M9", 127.124, 69.255], ["M9", 127.124, 72.455], ["M9", 127.124, 75.655],
-    ["M9", 117.124, 62.855], ["M9", 117.124, 66.055], ["M9", 117.124, 69.255], ["M9", 117.124, 72.455], ["M9", 117.124, 75.655],
-    ["M9", 277.124, 62.855], ["M9", 277.124, 66.055], ["M9", 277.124, 69.255], ["M9", 277.124, 72.455], ["M9", 277.124, 75.655],
-    ["M9", 267.124, 62.855], ["M9", 267.124, 66.055], ["M9", 267.124, 69.255], ["M9", 267.124, 72.455], ["M9", 267.124, 75.655],
-    ["M9", 427.124, 62.855], ["M9", 427.124, 66.055], ["M9", 427.124, 69.255], ["M9", 427.124, 72.455], ["M9", 427.124, 75.655],
-    ["M9", 417.124, 62.855], ["M9", 417.124, 66.055], ["M9", 417.124, 69.255], ["M9", 417.124, 72.455], ["M9", 417.124, 75.655],
-    ["M9", 77.124, 112.855], ["M9", 77.124, 116.055], ["M9", 77.124, 119.255], ["M9", 77.124, 122.455], ["M9", 77.124, 125.655],
-    ["M9", 67.124, 112.855], ["M9", 67.124, 116.055], ["M9", 67.124, 119.255], ["M9", 67.124, 122.455], ["M9", 67.124, 125.655],
-    ["M9", 227.124, 112.855], ["M9", 227.124, 116.055], ["M9", 227.124, 119.255], ["M9", 227.124, 122.455], ["M9", 227.124, 125.655],
-    ["M9", 217.124, 112.855], ["M9", 217.124, 116.055], ["M9", 217.124, 119.255], ["M9", 217.124, 122.455], ["M9", 217.124, 125.655],
-    ["M9", 377.124, 112.855], ["M9", 377.124, 116.055], ["M9", 377.124, 119.255], ["M9", 377.124, 122.455], ["M9", 377.124, 125.655],
-    ["M9", 367.124, 112.855], ["M9", 367.124, 116.055], ["M9", 367.124, 119.255], ["M9", 367.124, 122.455], ["M9", 367.124, 125.655]
+    ["M9", 29.932, 14.475], ["M9", 29.932, 17.675], ["M9", 29.932, 20.875], ["M9", 29.932, 24.075], ["M9", 29.932, 27.275],
+    ["M9", 19.932, 14.475], ["M9", 19.932, 17.675], ["M9", 19.932, 20.875], ["M9", 19.932, 24.075], ["M9", 19.932, 27.275],
+    ["M9", 179.932, 14.475], ["M9", 179.932, 17.675], ["M9", 179.932, 20.875], ["M9", 179.932, 24.075], ["M9", 179.932, 27.275],
+    ["M9", 169.932, 14.475], ["M9", 169.932, 17.675], ["M9", 169.932, 20.875], ["M9", 169.932, 24.075], ["M9", 169.932, 27.275],
+    ["M9", 329.932, 14.475], ["M9", 329.932, 17.675], ["M9", 329.932, 20.875], ["M9", 329.932, 24.075], ["M9", 329.932, 27.275],
+    ["M9", 319.932, 14.475], ["M9", 319.932, 17.675], ["M9", 319.932, 20.875], ["M9", 319.932, 24.075], ["M9", 319.932, 27.275],
+    ["M9", 479.932, 14.475], ["M9", 479.932, 17.675], ["M9", 479.932, 20.875], ["M9", 479.932, 24.075], ["M9", 479.932, 27.275],
+    ["M9", 469.932, 14.475], ["M9", 469.932, 17.675], ["M9", 469.932, 20.875], ["M9", 469.932, 24.075], ["M9", 469.932, 27.275],
+    ["M9", 129.932, 64.475], ["M9", 129.932, 67.675], ["M9", 129.932, 70.875], ["M9", 129.932, 74.075], ["M9", 129.932, 77.275],
+    ["M9", 119.932, 64.475], ["M9", 119.932, 67.675], ["M9", 119.932, 70.875], ["M9", 119.932, 74.075], ["M9", 119.932, 77.275],
+    ["M9", 279.932, 64.475], ["M9", 279.932, 67.675], ["M9", 279.932, 70.875], ["M9", 279.932, 74.075], ["M9", 279.932, 77.275],
+    ["M9", 269.932, 64.475], ["M9", 269.932, 67.675], ["M9", 269.932, 70.875], ["M9", 269.932, 74.075], ["M9", 269.932, 77.275],
+    ["M9", 429.932, 64.475], ["M9", 429.932, 67.675], ["M9", 429.932, 70.875], ["M9", 429.932, 74.075], ["M9", 429.932, 77.275],
+    ["M9", 419.932, 64.475], ["M9", 419.932, 67.675], ["M9", 419.932, 70.875], ["M9", 419.932, 74.075], ["M9", 419.932, 77.275],
+    ["M9", 79.932, 114.475], ["M9", 79.932, 117.675], ["M9", 79.932, 120.875], ["M9", 79.932, 124.075], ["M9", 79.932, 127.275],
+    ["M9", 69.932, 114.475], ["M9", 69.932, 117.675], ["M9", 69.932, 120.875], ["M9", 69.932, 124.075], ["M9", 69.932, 127.275],
+    ["M9", 229.932, 114.475], ["M9", 229.932, 117.675], ["M9", 229.932, 120.875], ["M9", 229.932, 124.075], ["M9", 229.932, 127.275],
+    ["M9", 219.932, 114.475], ["M9", 219.932, 117.675], ["M9", 219.932, 120.875], ["M9", 219.932, 124.075], ["M9", 219.932, 127.275],
+    ["M9", 379.932, 114.475], ["M9", 379.932, 117.675], ["M9", 379.932, 120.875], ["M9", 379.932, 124.075], ["M9", 379.932, 127.275],
+    ["M9", 369.932, 114.475], ["M9", 369.932, 117.675], ["M9", 369.932, 120.875], ["M9", 369.932, 124.075], ["M9", 369.932, 127.275]
 ]
 sources.VDD = [
-    ["M9", 70.457, 12.855], ["M9", 70.457, 16.055], ["M9", 70.457, 19.255], ["M9", 70.457, 22.455], ["M9", 70.457, 25.655],
-    ["M9", 220.457, 12.855], ["M9", 220.457, 16.055], ["M9", 220.457, 19.255], ["M9", 220.457, 22.455], ["M9", 220.457, 25.655],
-    ["M9", 370.457, 12.855], ["M9", 370.457, 16.055], ["M9", 370.457, 19.255], ["M9", 370.457, 22.455], ["M9", 370.457, 25.655],
-    ["M9", 20.457, 62.855], ["M9", 20.457, 66.055], ["M9", 20.457, 69.255], ["M9", 20.457, 72.455], ["M9", 20.457, 75.655],
-    ["M9", 170.457, 62.855], ["M9", 170.457, 66.055], ["M9", 170.457, 69.255], ["M9", 170.457, 72.455], ["M9", 170.457, 75.655],
-    ["M9", 320.457, 62.855], ["M9", 320.457, 66.055], ["M9", 320.457, 69.255], ["M9", 320.457, 72.455], ["M9", 320.457, 75.655],
-    ["M9", 470.457, 62.855], ["M9", 470.457, 66.055], ["M9", 470.457, 69.255], ["M9", 470.457, 72.455], ["M9", 470.457, 75.655],
-    ["M9", 120.457, 112.855], ["M9", 120.457, 116.055], ["M9", 120.457, 119.255], ["M9", 120.457, 122.455], ["M9", 120.457, 125.655],
-    ["M9", 270.457, 112.855], ["M9", 270.457, 116.055], ["M9", 270.457, 119.255], ["M9", 270.457, 122.455], ["M9", 270.457, 125.655],
-    ["M9", 420.457, 112.855], ["M9", 420.457, 116.055], ["M9", 420.457, 119.255], ["M9", 420.457, 122.455], ["M9", 420.457, 125.655]
+    ["M9", 73.265, 14.475], ["M9", 73.265, 17.675], ["M9", 73.265, 20.875], ["M9", 73.265, 24.075], ["M9", 73.265, 27.275],
+    ["M9", 223.265, 14.475], ["M9", 223.265, 17.675], ["M9", 223.265, 20.875], ["M9", 223.265, 24.075], ["M9", 223.265, 27.275],
+    ["M9", 373.265, 14.475], ["M9", 373.265, 17.675], ["M9", 373.265, 20.875], ["M9", 373.265, 24.075], ["M9", 373.265, 27.275],
+    ["M9", 23.265, 64.475], ["M9", 23.265, 67.675], ["M9", 23.265, 70.875], ["M9", 23.265, 74.075], ["M9", 23.265, 77.275],
+    ["M9", 173.265, 64.475], ["M9", 173.265, 67.675], ["M9", 173.265, 70.875], ["M9", 173.265, 74.075], ["M9", 173.265, 77.275],
+    ["M9", 323.265, 64.475], ["M9", 323.265, 67.675], ["M9", 323.265, 70.875], ["M9", 323.265, 74.075], ["M9", 323.265, 77.275],
+    ["M9", 473.265, 64.475], ["M9", 473.265, 67.675], ["M9", 473.265, 70.875], ["M9", 473.265, 74.075], ["M9", 473.265, 77.275],
+    ["M9", 123.265, 114.475], ["M9", 123.265, 117.675], ["M9", 123.265, 120.875], ["M9", 123.265, 124.075], ["M9", 123.265, 127.275],
+    ["M9", 273.265, 114.475], ["M9", 273.265, 117.675], ["M9", 273.265, 120.875], ["M9", 273.265, 124.075], ["M9", 273.265, 127.275],
+    ["M9", 423.265, 114.475], ["M9", 423.265, 117.675], ["M9", 423.265, 120.875], ["M9", 423.265, 124.075], ["M9", 423.265, 127.275]
 ]
 sources.VSS = [
-    ["M9", 123.790, 12.855], ["M9", 123.790, 16.055], ["M9", 123.790, 19.255], ["M9", 123.790, 22.455], ["M9", 123.790, 25.655],
-    ["M9", 113.790, 12.855], ["M9", 113.790, 16.055], ["M9", 113.790, 19.255], ["M9", 113.790, 22.455], ["M9", 113.790, 25.655],
-    ["M9", 273.790, 12.855], ["M9", 273.790, 16.055], ["M9", 273.790, 19.255], ["M9", 273.790, 22.455], ["M9", 273.790, 25.655],
-    ["M9", 263.790, 12.855], ["M9", 263.790, 16.055], ["M9", 263.790, 19.255], ["M9", 263.790, 22.455], ["M9", 263.790, 25.655],
-    ["M9", 423.790, 12.855], ["M9", 423.790, 16.055], ["M9", 423.790, 19.255], ["M9", 423.790, 22.455], ["M9", 423.790, 25.655],
-    ["M9", 413.790, 12.855], ["M9", 413.790, 16.055], ["M9", 413.790, 19.255], ["M9", 413.790, 22.455], ["M9", 413.790, 25.655],
-    ["M9", 73.790, 62.855], ["M9", 73.790, 66.055], ["M9", 73.790, 69.255], ["M9", 73.790, 72.455], ["M9", 73.790, 75.655],
-    ["M9", 63.790, 62.855], ["M9", 63.790, 66.055], ["M9", 63.790, 69.255], ["M9", 63.790, 72.455], ["M9", 63.790, 75.655],
-    ["M9", 223.790, 62.855], ["M9", 223.790, 66.055], ["M9", 223.790, 69.255], ["M9", 223.790, 72.455], ["M9", 223.790, 75.655],
-    ["M9", 213.790, 62.855], ["M9", 213.790, 66.055], ["M9", 213.790, 69.255], ["M9", 213.790, 72.455], ["M9", 213.790, 75.655],
-    ["M9", 373.790, 62.855], ["M9", 373.790, 66.055], ["M9", 373.790, 69.255], ["M9", 373.790, 72.455], ["M9", 373.790, 75.655],
-    ["M9", 363.790, 62.855], ["M9", 363.790, 66.055], ["M9", 363.790, 69.255], ["M9", 363.790, 72.455], ["M9", 363.790, 75.655],
-    ["M9", 23.790, 112.855], ["M9", 23.790, 116.055], ["M9", 23.790, 119.255], ["M9", 23.790, 122.455], ["M9", 23.790, 125.655],
-    ["M9", 13.790, 112.855], ["M9", 13.790, 116.055], ["M9", 13.790, 119.255], ["M9", 13.790, 122.455], ["M9", 13.790, 125.655],
-    ["M9", 173.790, 112.855], ["M9", 173.790, 116.055], ["M9", 173.790, 119.255], ["M9", 173.790, 122.455], ["M9", 173.790, 125.655],
-    ["M9", 163.790, 112.855], ["M9", 163.790, 116.055], ["M9", 163.790, 119.255], ["M9", 163.790, 122.455], ["M9", 163.790, 125.655],
-    ["M9", 323.790, 112.855], ["M9", 323.790, 116.055], ["M9", 323.790, 119.255], ["M9", 323.790, 122.455], ["M9", 323.790, 125.655],
-    ["M9", 313.790, 112.855], ["M9", 313.790, 116.055], ["M9", 313.790, 119.255], ["M9", 313.790, 122.455], ["M9", 313.790, 125.655],
-    ["M9", 473.790, 112.855], ["M9", 473.790, 116.055], ["M9", 473.790, 119.255], ["M9", 473.790, 122.455], ["M9", 473.790, 125.655],
-    ["M9", 463.790, 112.855], ["M9", 463.790, 116.055], ["M9", 463.790, 119.255], ["M9", 463.790, 122.455], ["M9", 463.790, 125.655]
+    ["M9", 126.598, 14.475], ["M9", 126.598, 17.675], ["M9", 126.598, 20.875], ["M9", 126.598, 24.075], ["M9", 126.598, 27.275],
+    ["M9", 116.598, 14.475], ["M9", 116.598, 17.675], ["M9", 116.598, 20.875], ["M9", 116.598, 24.075], ["M9", 116.598, 27.275],
+    ["M9", 276.598, 14.475], ["M9", 276.598, 17.675], ["M9", 276.598, 20.875], ["M9", 276.598, 24.075], ["M9", 276.598, 27.275],
+    ["M9", 266.598, 14.475], ["M9", 266.598, 17.675], ["M9", 266.598, 20.875], ["M9", 266.598, 24.075], ["M9", 266.598, 27.275],
+    ["M9", 426.598, 14.475], ["M9", 426.598, 17.675], ["M9", 426.598, 20.875], ["M9", 426.598, 24.075], ["M9", 426.598, 27.275],
+    ["M9", 416.598, 14.475], ["M9", 416.598, 17.675], ["M9", 416.598, 20.875], ["M9", 416.598, 24.075], ["M9", 416.598, 27.275],
+    ["M9", 76.598, 64.475], ["M9", 76.598, 67.675], ["M9", 76.598, 70.875], ["M9", 76.598, 74.075], ["M9", 76.598, 77.275],
+    ["M9", 66.598, 64.475], ["M9", 66.598, 67.675], ["M9", 66.598, 70.875], ["M9", 66.598, 74.075], ["M9", 66.598, 77.275],
+    ["M9", 226.598, 64.475], ["M9", 226.598, 67.675], ["M9", 226.598, 70.875], ["M9", 226.598, 74.075], ["M9", 226.598, 77.275],
+    ["M9", 216.598, 64.475], ["M9", 216.598, 67.675], ["M9", 216.598, 70.875], ["M9", 216.598, 74.075], ["M9", 216.598, 77.275],
+    ["M9", 376.598, 64.475], ["M9", 376.598, 67.675], ["M9", 376.598, 70.875], ["M9", 376.598, 74.075], ["M9", 376.598, 77.275],
+    ["M9", 366.598, 64.475], ["M9", 366.598, 67.675], ["M9", 366.598, 70.875], ["M9", 366.598, 74.075], ["M9", 366.598, 77.275],
+    ["M9", 26.598, 114.475], ["M9", 26.598, 117.675], ["M9", 26.598, 120.875], ["M9", 26.598, 124.075], ["M9", 26.598, 127.275],
+    ["M9", 16.598, 114.475], ["M9", 16.598, 117.675], ["M9", 16.598, 120.875], ["M9", 16.598, 124.075], ["M9", 16.598, 127.275],
+    ["M9", 176.598, 114.475], ["M9", 176.598, 117.675], ["M9", 176.598, 120.875], ["M9", 176.598, 124.075], ["M9", 176.598, 127.275],
+    ["M9", 166.598, 114.475], ["M9", 166.598, 117.675], ["M9", 166.598, 120.875], ["M9", 166.598, 124.075], ["M9", 166.598, 127.275],
+    ["M9", 326.598, 114.475], ["M9", 326.598, 117.675], ["M9", 326.598, 120.875], ["M9", 326.598, 124.075], ["M9", 326.598, 127.275],
+    ["M9", 316.598, 114.475], ["M9", 316.598, 117.675], ["M9", 316.598, 120.875], ["M9", 316.598, 124.075], ["M9", 316.598, 127.275],
+    ["M9", 476.598, 114.475], ["M9", 476.598, 117.675], ["M9", 476.598, 120.875], ["M9", 476.598, 124.075], ["M9", 476.598, 127.275],
+    ["M9", 466.598, 114.475], ["M9", 466.598, 117.675], ["M9", 466.598, 120.875], ["M9", 466.598, 124.075], ["M9", 466.598, 127.275]
 ]
 
 # SCAN
