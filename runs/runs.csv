@@ -27,3 +27,13 @@ top-signoff-03,signoff,54.9,0.0,11.6,0,0,,c3ede2c
 top-cts-01,cts,,,,,,,33bcfb8
 top-cts-03,cts,4.8,0.0,9.3,,,,33bcfb8
 top-signoff-01,signoff,52.6,0.0,11.3,0,0,3002.9,33bcfb8
+stop-route-06,route,0.4,0.0,4.7,0,0,,dccae4f
+stop-signoff-03,signoff,28.8,0.0,4.4,0,0,4556.6,dccae4f
+top-route-02,route,-7.9,-15.1,8.0,0,0,,dccae4f
+top-slack-01,signoff slack,4.5,0.0,8.7,,,,dccae4f
+top-route-03,route,34.8,0.0,10.9,0,0,3038.2,c9ed913
+top-slack-02,signoff slack,48.4,0.0,11.1,,,,c9ed913
+stop-route-07,route,5.0,0.0,4.8,0,0,,f18600a
+top-route-04,route,40.8,0.0,12.3,0,0,3010.9,f18600a
+top-slack-03,signoff slack,41.1,0.0,11.8,,,,f18600a
+stop-signoff-04,signoff,31.8,0.0,4.5,0,0,4563.8,f18600a
