@@ -661,6 +661,47 @@ module snoop_ring_tb;
     wait_granted(78, 1000);
     wait_quiet(600);
 
+    // CLAIM ON A CLOSED REQUEST JUST BEFORE A LATER ONE CLOSES
+    // Stop 0 takes requests X, Y and Z on rail 1 into its first three records. X is granted,
+    // and stop 5 retries Y and Z. A snoop from stop 2 reaches stop 0 after X's outcome is back
+    // and two cycles before Z's combined response, and stop 0 answers it in the last window
+    // cycle with a claim on X's tag. X's interval has closed, so the claim must read none,
+    // although Z's record closes before the claim is judged.
+    wait_cycles(20);
+    take = env.now + 5;
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0)
+        env.override_answer(120 + i, 5, 0, CODE_RETRY, 0, 0);
+      env.schedule(120 + i, 0, 1, take + i, -1, CMD_READ_OWN);
+    end
+    env.override_answer(123, 0, WINDOW, -1, 0, 0, 120);
+    c = null;
+    for (int i = 0; i < 200 && (c == null || c.ins_cycle < 0); i++) begin
+      @(posedge clk);
+      c = env.directed_first_attempt(122);
+    end
+    if (c == null || c.ins_cycle < 0)
+      env.error("closed claim case: Z not inserted");
+    else begin
+      env.schedule(123, 2, 1, c.ins_cycle + 18, -1, CMD_READ_OWN, c.ins_cycle + 19);
+      wait_answered(123, 200);
+      a = env.directed_first_attempt(120);
+      b = env.directed_first_attempt(123);
+      if (a == null || b == null || !a.done || !b.done || !c.done)
+        env.error("closed claim case not answered");
+      else begin
+        if (!a.granted || c.granted || a.back_cycle < 0 || !(b.deliv_cycle[0] > a.back_cycle + 1 && b.deliv_cycle[0] <= c.cresp_cycle))
+          env.error($sformatf("closed claim case not reached: X %0d, snoop at stop 0 in cycle %0d, X back %0d, Z response %0d",
+                              a.granted, b.deliv_cycle[0], a.back_cycle, c.cresp_cycle));
+        if (!b.answer_claim[0] || b.qclaim[0] != CLAIM_NONE || !b.granted)
+          env.error($sformatf("closed claim case: claim sent %0d, qualified %s, granted %0d",
+                              b.answer_claim[0], claim_name(b.qclaim[0]), b.granted));
+      end
+    end
+    for (int i = 1; i < 3; i++)
+      wait_granted(120 + i, 1000);
+    wait_quiet(600);
+
     // EVERY LAST SNOOPER ANSWERS OWNER
     // For each stop and rail, the request's last snooper first takes line 14 for ownership, and
     // then answers owner to the originator's read. Its answer reaches the launch through the
