@@ -38,3 +38,4 @@ top-route-04,route,40.8,0.0,12.3,0,0,3010.9,f18600a
 top-slack-03,signoff slack,41.1,0.0,11.8,,,,f18600a
 stop-signoff-04,signoff,31.8,0.0,4.5,0,0,4563.8,f18600a
 top-signoff-04,signoff (stopped),,,,,,,1809c1e
+top-signoff-05,signoff,41.1,0.0,11.8,0,0,3010.9,56a73ac

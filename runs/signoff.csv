@@ -17,16 +17,16 @@ ring_stop,wire_length_um,221559
 snoop_ring,bench_cresps_per_kcycle,2000
 snoop_ring,bench_snoops_per_kcycle,2000
 snoop_ring,bench_uncontended_latency_cycles,28
-snoop_ring,cell_area_um2,3023
-snoop_ring,core_area_um2,66641.6
-snoop_ring,die_area_um2,67996.5
+snoop_ring,cell_area_um2,3010.89
+snoop_ring,core_area_um2,69009.1
+snoop_ring,die_area_um2,70383.1
 snoop_ring,excepted_endpoints,718
 snoop_ring,exceptions,14
-snoop_ring,hold_slack_ns,0.011606
+snoop_ring,hold_slack_ns,0.011808
 snoop_ring,max_delays_ns,11
 snoop_ring,period_ns,1
-snoop_ring,power_mw,102.332
-snoop_ring,setup_slack_ns,0.054928
-snoop_ring,synth_cells,12703
-snoop_ring,timed_endpoints,27085
-snoop_ring,wire_length_um,210969
+snoop_ring,power_mw,104.864
+snoop_ring,setup_slack_ns,0.041138
+snoop_ring,synth_cells,12719
+snoop_ring,timed_endpoints,27149
+snoop_ring,wire_length_um,209977
