@@ -26,3 +26,8 @@ uncertainty_ns = [0.010, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # the tile at 62% utilization of its synthesized cells: 117.88 x 58.86 um at RTL freeze
+max = 6940

@@ -75,3 +75,8 @@ min = 2000
 [[goal]]
 figure = "bench_uncontended_latency_cycles"   # FIGURE uncontended_latency_cycles, request taken to combined response out
 max = 30
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # eight tiles at 62%, two U-turn channels, spine and edge strips: 496.53 x 141.75 um at RTL freeze
+max = 70400
