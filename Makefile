@@ -173,7 +173,7 @@ $(STOP_ROUTED): $(STOP_DIR)/route.stamp
 
 route-stop: $(STOP_FINAL)
 
-$(STOP_DIR)/final.stamp: $(STOP_ROUTED) $(STOP_FLOW)/final.tcl $(STOP_FLOW)/paths.txt FORCE
+$(STOP_DIR)/final.stamp: $(STOP_ROUTED) $(STOP_FLOW)/open.tcl $(STOP_FLOW)/final.tcl $(STOP_FLOW)/paths.txt flow/extract.tcl FORCE
 	$(call stamp,final)
 
 $(STOP_FINAL): $(STOP_DIR)/final.stamp
@@ -260,6 +260,19 @@ endif
 
 signoff-top: $(TOP_FINAL_DEF) $(TOP_GDS)
 	signoff run signoff/snoop_ring.toml -j 4 --out build/signoff_top
+
+# FLOW AGAINST SIGN-OFF
+# The ten worst endpoints of each level's final report beside the slack that
+# the last sign-off run's parasitics give them.
+.PHONY: correlate
+correlate:
+	@mkdir -p build/correlation
+	python3 flow/correlate.py --report $(STOP_DIR)/reports/final_timing.rpt --netlist $(STOP_FINAL_NETLIST) \
+	    --design $(DESIGN_NAME) --sdc $(STOP_SDC) --parasitics build/signoff_stop/parasitics \
+	    --slow-libs $(STOP_LIB_FILES) --fast-libs $(STOP_FAST_LIB_FILES) | tee build/correlation/$(DESIGN_NAME).txt
+	python3 flow/correlate.py --report $(TOP_BUILD)/reports/final_timing.rpt --netlist $(TOP_FINAL_NETLIST) \
+	    --design snoop_ring --sdc $(TOP_SDC) --parasitics build/signoff_top/parasitics \
+	    --slow-libs $(TOP_LIB_FILES) --fast-libs $(TOP_FAST_LIB_FILES) | tee build/correlation/snoop_ring.txt
 
 # WHOLE SIGN-OFF
 # The tile first, since the top's levels check reads its run. Each level runs

@@ -148,7 +148,7 @@ $(TOP_ROUTED): $(TOP_BUILD)/route.stamp
 # FINAL VIEWS AND REPORTS
 route-top: $(TOP_FINAL)
 
-$(TOP_BUILD)/final.stamp: $(TOP_ROUTED) $(TOP_SDC) $(STOP_LIB_SLOW) $(STOP_LIB_FAST) $(addprefix $(TOP_FLOW)/,open.tcl final.tcl) FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_ROUTED) $(TOP_SDC) $(STOP_LIB_SLOW) $(STOP_LIB_FAST) $(addprefix $(TOP_FLOW)/,open.tcl final.tcl) flow/extract.tcl FORCE
 	$(call stamp,final)
 
 $(TOP_FINAL): $(TOP_BUILD)/final.stamp

@@ -9,8 +9,11 @@ write_verilog $::env(OUTPUT_NETLIST)
 check_placement
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUTPUT_SPEF)
+# The router's own extractor reads the tree's non-default-rule nets with about
+# a quarter less capacitance than sign-off's, which put the top's clock trunks
+# 20 ps early. OpenROAD's extractor, as sign-off runs it, reads the DEF instead.
+set ::env(INPUT_DEF) $::env(OUTPUT_DEF)
+puts [exec openroad -no_splash -threads $::env(THREADS) -exit [file join [file dirname [info script]] .. extract.tcl] 2>@1]
 read_spef $::env(OUTPUT_SPEF)
 read_constraints
 

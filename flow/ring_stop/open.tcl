@@ -39,6 +39,47 @@ proc read_constraints {} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
+    align_output_references
+}
+
+# OUTPUT PORTS
+# The router's timer takes the early clock arrival at an output's reference
+# pin for setup and the late one for hold. Sign-off takes the late one for
+# setup and the early one for hold, which reads outputs about 30 ps better at
+# SS. Behind the tree each output delay is therefore set again against the
+# clock edge, less the arrival that sign-off takes: the late one at the first
+# corner for setup, the early one at the last corner for hold.
+proc reference_arrival {pin scene side} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {$side eq "max" ? $late : $early}
+}
+
+proc align_output_references {} {
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    set written [file join $::env(REPORT_DIR) output_delays.sdc]
+    write_sdc $written
+    set source [open $written]
+    set delays [split [read $source] \n]
+    close $source
+    set pattern {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
+    set arrivals {}
+    set count 0
+    foreach line $delays {
+        if {![regexp $pattern $line -> delay clock side pin port]} {
+            continue
+        }
+        if {![dict exists $arrivals $pin,$side]} {
+            set scene [lindex $scenes [expr {$side eq "max" ? 0 : "end"}]]
+            dict set arrivals $pin,$side [reference_arrival [get_pins $pin] $scene $side]
+        }
+        set_output_delay -clock $clock -$side [expr {$delay - [dict get $arrivals $pin,$side]}] [get_ports $port]
+        incr count
+    }
+    file delete $written
+    puts "align_output_references: $count output delays set against the clock edge, [dict size $arrivals] arrivals"
 }
 
 # Worst and total slack of setup and hold at each corner, in ps.
