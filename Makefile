@@ -274,11 +274,16 @@ correlate:
 	    --design snoop_ring --sdc $(TOP_SDC) --parasitics build/signoff_top/parasitics \
 	    --slow-libs $(TOP_LIB_FILES) --fast-libs $(TOP_FAST_LIB_FILES) | tee build/correlation/snoop_ring.txt
 
+include flow/handoff.mk
+
 # WHOLE SIGN-OFF
-# The tile first, since the top's levels check reads its run. Each level runs
-# alone, then the own checks on the final netlists.
+# Both layouts and the hand-off views first, since sign-off compares the
+# committed views with rebuilt ones. Then the tile, whose run the top's levels
+# check reads, each level alone, and the own checks on the final netlists.
 .PHONY: signoff signoff-top
 signoff:
+	$(MAKE) gds-stop views-stop gds-top
+	$(MAKE) handoff
 	$(MAKE) signoff-stop
 	$(MAKE) signoff-top
 	$(MAKE) checks

@@ -77,3 +77,22 @@ input_ns = [0.0, 0.35]
 [[timing.port]]
 name = "sts_*"
 output_ns = [0.0, 0.67]
+
+# HAND-OFF VIEWS
+# The manifest in views/ is not compared, because it carries the commit and
+# the checksums of the GDS, netlists and SPEF and so differs after every build.
+[[rebuilt]]
+committed = "views/ring_stop.lef"
+built = "build/handoff/ring_stop.lef"
+
+[[rebuilt]]
+committed = "views/ring_stop_*.lib"
+built = "build/handoff/ring_stop_*.lib"
+
+[[rebuilt]]
+committed = "views/ring_stop_*.sdc"
+built = "build/handoff/ring_stop_*.sdc"
+
+[[rebuilt]]
+committed = "views/ring_stop.upf"
+built = "build/handoff/ring_stop.upf"

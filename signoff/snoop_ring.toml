@@ -174,3 +174,14 @@ scheme = "qualified"
 from = ["u_ring_status.snap_mchk", "u_ring_status.snap_pwr_status", "u_ring_status.snap_ce_count", "u_ring_status.snap_timeout_count"]
 to = ["u_apb_regs.mchk", "u_apb_regs.pwr_status", "u_apb_regs.ce_count", "u_apb_regs.timeout_count"]
 reason = "the snapshot registers hold still while snap_req is high; the APB copies load only on the synchronized request, before snap_ack returns"
+
+# HAND-OFF VIEWS
+# The manifest in views/ is not compared, because it carries the commit and
+# the checksums of the GDS, netlists and SPEF and so differs after every build.
+[[rebuilt]]
+committed = "views/snoop_ring_*.sdc"
+built = "build/handoff/snoop_ring_*.sdc"
+
+[[rebuilt]]
+committed = "views/snoop_ring.upf"
+built = "build/handoff/snoop_ring.upf"
