@@ -40,7 +40,7 @@ Bits      Field      Notes
 28:0      attributes carried unchanged to every snooper
 84:29     address    line address, physical address bits 63:8
 90:85     command    opaque to the ring
-92:91     class      opaque to the ring, kept in the in-flight table
+92:91     class      opaque to the ring, delivered with each snoop
 100:93    tag        unique among the agent's outstanding requests on the rail
 103:101   originator stop number of the inserting stop
 111:104   check      SECDED over bits 103:0

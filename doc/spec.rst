@@ -131,8 +131,11 @@ its in-flight table and delivers it to its agent, corrected, with the entry
 number as the handle. The originator gives its request an entry at insertion.
 An entry holds valid, tag, originator, the local response, an answered flag,
 the claim kind and the cycle in which the snoop arrived. The class is not
-kept, because no function of the stop reads it (an open item against the
-requirements' list of table contents). The originator keeps no entry for its
+kept. No rule of the stop reads it: the fold, the claim qualification, the
+grant, the launch order and the time-out are the same for every class, and
+the agent already receives the class in bits 92:91 of each snoop. Keeping it
+would add 192 flops a stop that nothing reads, so it stands as a miss
+against the requirements' list of table contents. The originator keeps no entry for its
 own request, since its own-request record serves that purpose. Lookup is by
 (originator, tag). Each entry is written through a clock gate of its own.
 
