@@ -39,3 +39,8 @@ top-slack-03,signoff slack,41.1,0.0,11.8,,,,f18600a
 stop-signoff-04,signoff,31.8,0.0,4.5,0,0,4563.8,f18600a
 top-signoff-04,signoff (stopped),,,,,,,1809c1e
 top-signoff-05,signoff,41.1,0.0,11.8,0,0,3010.9,56a73ac
+stop-route-08,route,28.3,0.0,5.2,0,0,4598.0,11f37e7
+stop-route-09,route,30.1,0.0,9.3,0,0,4616.0,23e6f89
+top-route-05,route,36.0,0.0,9.2,0,0,3070.7,23e6f89
+stop-slack-01,signoff slack,30.2,0.0,9.4,,,,23e6f89
+top-slack-04,signoff slack,35.9,0.0,9.2,,,,23e6f89
