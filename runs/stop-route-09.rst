@@ -16,7 +16,7 @@ Figure                         stop-route-07  stop-route-08  stop-route-09
 final setup WNS, SS (flow)     +5.0 ps        +28.3 ps       +30.1 ps
 final hold WNS, FF (flow)      +4.8 ps        +5.2 ps        +9.3 ps
 setup / hold at sign-off       +31.8 / +4.5   --             +30.2 / +9.4
-hold buffers (tree, route)     --             679            1,418
+hold buffers, tree repair      --             679            1,106
 cell area (flow)               4,563.8 um2    4,598 um2      4,616 um2
 utilization after routing      69.8%          70%            70%
 SLVT share of cells            15.4%          18.1%          17.8%
