@@ -224,10 +224,12 @@ runs/$(DESIGN_NAME).png: $(STOP_FINAL_DEF) flow/picture.tcl
 	convert $(STOP_DIR)/$(DESIGN_NAME).png -colors 64 PNG8:$@
 	@ls -l $@
 
-# Whole sign-off of the routed tile. It takes most of the machine's memory at
-# more jobs, so it runs alone.
+# Whole sign-off of the routed tile. It runs alone. SIGNOFF_FLAGS may add
+# --record or --release.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff-stop: $(STOP_FINAL_DEF) $(STOP_GDS)
-	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out build/signoff_stop
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_stop
 
 # RING STOP CHECKS
 # The floorplan check must pass on the placed tile and fail on the case with
@@ -259,7 +261,7 @@ synth-top floorplan-top place-top:
 endif
 
 signoff-top: $(TOP_FINAL_DEF) $(TOP_GDS)
-	signoff run signoff/snoop_ring.toml -j 4 --out build/signoff_top
+	signoff run signoff/snoop_ring.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff_top
 
 # FLOW AGAINST SIGN-OFF
 # The ten worst endpoints of each level's final report beside the slack that
