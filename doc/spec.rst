@@ -30,12 +30,37 @@ Level          Supply   Copies Contents
                                shadows, reset pipeline, clock root
 ============== ======== ====== ================================================
 
-The stop is planned at 24,000 cells and the top at 15,000 cells of its own.
 ``IFT_DEPTH``, the number of in-flight entries per rail, sets the size of the
 stop. It must be a multiple of 8 (see Request rail). We build it at 48,
-which brings eight stops and the top nearest the planned 207,000 cells at the
-first synthesis (runs/first-synthesis.rst). Values below 40 lose throughput
-(see Sizes and margins).
+which brought eight stops and the top nearest the planned 207,000 cells at
+the first synthesis (24,391 a stop and 12,361 of the top's own, 207,500 in
+all, runs/first-synthesis.rst). Values below 40 lose throughput (see Sizes
+and margins).
+
+The design as built is larger. The table gives the cells of each level after
+synthesis, after placement and after routing (stop-route-09, top-route-05),
+with taps, fill and decap cells left out.
+
+=================== ======== =========== ========= ======== ========
+Level               Planned  First       Synthesis Placed   Routed
+                             synthesis
+=================== ======== =========== ========= ======== ========
+``ring_stop``       24,000   24,391      27,225    30,195   31,900
+``snoop_ring`` own  15,000   12,361      12,719    18,929   27,695
+all levels          207,000  207,500     230,519   260,489  282,895
+=================== ======== =========== ========= ======== ========
+
+The growth of the stop after synthesis comes from the synthesis settings of
+the layout flow (three threshold flavours mapped for delay, registers kept as
+written, about 2,000 cells) and from the protocol rules that the models
+called for (claim intervals, record closing, the win-claim fold and
+``ocm_back``: 837 cells and 170 registers, measured by synthesizing the RTL
+before and after that change). Placement and routing add repair buffers
+(3,064), hold buffers (1,484, mostly on scan inputs) and the clock tree (184).
+Scan replaces flops in place and adds no cell, and threshold swaps change
+area, not the count. The top grows most in layout: 7,027 hold buffers pad
+the agent inputs, whose minimum delay is zero at the block edge, and 5,979
+repair buffers drive the long agent and ring nets across the die.
 
 Targets
 -------
