@@ -146,7 +146,7 @@ module stop_insert #(
     // OUTCOME SIDE BAND
     wire       outcome_in_valid = req_in_outcome[0];
     wire [2:0] outcome_in_stop  = req_in_outcome[4:2];
-    wire       outcome_show     = outcome_in_valid && (outcome_in_stop != stop_id);
+    wire       outcome_show     = outcome_in_valid && !outcome_error && (outcome_in_stop != stop_id);
     wire       outcome_drop     = outcome_in_valid && ((outcome_in_stop == next_stop) || (outcome_in_stop == stop_id));
     wire       outcome_free     = !outcome_in_valid || outcome_drop;
 
