@@ -24,6 +24,14 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 set ::env(SIGNOFF_MODE) shift
 read_constraints
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# The shift pass sees 10 ns of setup and may pad an agent output far past
+# what the clk cycle allows. Func setup is repaired again behind it, then
+# func hold.
+set ::env(SIGNOFF_MODE) func
+read_constraints
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement
