@@ -15,6 +15,19 @@ sdc = ["constraints/ring_stop.sdc"]
 name = "shift"
 sdc = ["constraints/ring_stop.sdc"]
 
+# TILE BENCH
+# The stop alone, between a model of the other seven stops of each rail and an
+# agent that answers late, withholds credits and stalls. It reaches the parts
+# of the stop that traffic through the top bench does not.
+[[extra_bench]]
+top = "ring_stop_tb"
+files = ["tb/ring_model.sv", "tb/stop_neighbours.sv", "tb/ring_stop_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=latency", "+test=random", "+test=outcome_parity", "+test=saturate", "+test=disabled",
+            "+test=reserve_release", "+test=presp_reserve", "+test=records", "+test=outcome_queue",
+            "+test=late_answer", "+test=table_max", "+test=errors"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -64,3 +64,35 @@ xcheck:
 	    echo "$$top PASS"; else echo "$$top FAIL"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# TILE BENCH
+# ring_stop_tb on one ring_stop; the sign-off list of the tile runs.
+STOP_BENCH_BUILD ?= build/bench_stop
+STOP_BENCH_RTL := $(wildcard tb/cells/*.v) rtl/clock_gate.v rtl/secded_enc.v rtl/secded_dec.v rtl/stop_queue.v \
+            rtl/stop_insert.v rtl/stop_snoop.v rtl/stop_table.v rtl/stop_records.v rtl/stop_launch.v \
+            rtl/stop_merge.v rtl/stop_resolve.v rtl/stop_rail.v rtl/ring_stop.v
+STOP_BENCH_FILES := tb/ring_model.sv tb/stop_neighbours.sv tb/ring_stop_tb.sv
+STOP_BENCH_RUNS ?= latency random random-seed2 saturate disabled reserve_release presp_reserve records \
+             outcome_queue late_answer table_max errors
+
+.PHONY: bench-stop
+
+$(STOP_BENCH_BUILD)/verilator/ring_stop_tb: $(STOP_BENCH_RTL) $(STOP_BENCH_FILES)
+	mkdir -p $(STOP_BENCH_BUILD)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Itb --top-module ring_stop_tb \
+	  -j $(BENCH_THREADS) --Mdir $(STOP_BENCH_BUILD)/verilator -o ring_stop_tb \
+	  $(STOP_BENCH_RTL) $(STOP_BENCH_FILES) > $(STOP_BENCH_BUILD)/verilator_build.log 2>&1
+
+bench-stop: $(STOP_BENCH_BUILD)/verilator/ring_stop_tb
+	@failed=0; \
+	for run in $(STOP_BENCH_RUNS); do \
+	  args="+test=$$(echo $$run | sed 's/-seed/ +seed=/') +period_ns=$(BENCH_PERIOD_NS)"; \
+	  start=$$(date +%s.%N); \
+	  $< $$args > $(STOP_BENCH_BUILD)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(sed '/^- .*Verilog \$$finish/,$$d; /^- S i m u l a t i o n/,$$d' $(STOP_BENCH_BUILD)/$$run.log | tail -n 1); \
+	  if [ "$$result" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(STOP_BENCH_BUILD)/$$run.log; then \
+	    result=FAIL; failed=1; else result=PASS; fi; \
+	  printf "%-16s %s %6.2f s\n" $$run $$result $$(echo "$$end - $$start" | bc); \
+	done; \
+	exit $$failed
