@@ -44,3 +44,5 @@ stop-route-09,route,30.1,0.0,9.3,0,0,4616.0,23e6f89
 top-route-05,route,36.0,0.0,9.2,0,0,3070.7,23e6f89
 stop-slack-01,signoff slack,30.2,0.0,9.4,,,,23e6f89
 top-slack-04,signoff slack,35.9,0.0,9.2,,,,23e6f89
+stop-route-10,route,21.0,0.0,11.4,0,0,4665.0,be141e5
+top-route-06,route,34.4,0.0,11.3,0,0,3134.5,676315b
