@@ -68,60 +68,60 @@ output_ns = [0.0, 0.45]
 [power]
 macro_mw.ring_stop = 12.2
 sources.VDD_RING = [
-    ["M9", 29.932, 14.475], ["M9", 29.932, 17.675], ["M9", 29.932, 20.875], ["M9", 29.932, 24.075], ["M9", 29.932, 27.275],
-    ["M9", 19.932, 14.475], ["M9", 19.932, 17.675], ["M9", 19.932, 20.875], ["M9", 19.932, 24.075], ["M9", 19.932, 27.275],
-    ["M9", 179.932, 14.475], ["M9", 179.932, 17.675], ["M9", 179.932, 20.875], ["M9", 179.932, 24.075], ["M9", 179.932, 27.275],
-    ["M9", 169.932, 14.475], ["M9", 169.932, 17.675], ["M9", 169.932, 20.875], ["M9", 169.932, 24.075], ["M9", 169.932, 27.275],
-    ["M9", 329.932, 14.475], ["M9", 329.932, 17.675], ["M9", 329.932, 20.875], ["M9", 329.932, 24.075], ["M9", 329.932, 27.275],
-    ["M9", 319.932, 14.475], ["M9", 319.932, 17.675], ["M9", 319.932, 20.875], ["M9", 319.932, 24.075], ["M9", 319.932, 27.275],
-    ["M9", 479.932, 14.475], ["M9", 479.932, 17.675], ["M9", 479.932, 20.875], ["M9", 479.932, 24.075], ["M9", 479.932, 27.275],
-    ["M9", 469.932, 14.475], ["M9", 469.932, 17.675], ["M9", 469.932, 20.875], ["M9", 469.932, 24.075], ["M9", 469.932, 27.275],
-    ["M9", 129.932, 64.475], ["M9", 129.932, 67.675], ["M9", 129.932, 70.875], ["M9", 129.932, 74.075], ["M9", 129.932, 77.275],
-    ["M9", 119.932, 64.475], ["M9", 119.932, 67.675], ["M9", 119.932, 70.875], ["M9", 119.932, 74.075], ["M9", 119.932, 77.275],
-    ["M9", 279.932, 64.475], ["M9", 279.932, 67.675], ["M9", 279.932, 70.875], ["M9", 279.932, 74.075], ["M9", 279.932, 77.275],
-    ["M9", 269.932, 64.475], ["M9", 269.932, 67.675], ["M9", 269.932, 70.875], ["M9", 269.932, 74.075], ["M9", 269.932, 77.275],
-    ["M9", 429.932, 64.475], ["M9", 429.932, 67.675], ["M9", 429.932, 70.875], ["M9", 429.932, 74.075], ["M9", 429.932, 77.275],
-    ["M9", 419.932, 64.475], ["M9", 419.932, 67.675], ["M9", 419.932, 70.875], ["M9", 419.932, 74.075], ["M9", 419.932, 77.275],
-    ["M9", 79.932, 114.475], ["M9", 79.932, 117.675], ["M9", 79.932, 120.875], ["M9", 79.932, 124.075], ["M9", 79.932, 127.275],
-    ["M9", 69.932, 114.475], ["M9", 69.932, 117.675], ["M9", 69.932, 120.875], ["M9", 69.932, 124.075], ["M9", 69.932, 127.275],
-    ["M9", 229.932, 114.475], ["M9", 229.932, 117.675], ["M9", 229.932, 120.875], ["M9", 229.932, 124.075], ["M9", 229.932, 127.275],
-    ["M9", 219.932, 114.475], ["M9", 219.932, 117.675], ["M9", 219.932, 120.875], ["M9", 219.932, 124.075], ["M9", 219.932, 127.275],
-    ["M9", 379.932, 114.475], ["M9", 379.932, 117.675], ["M9", 379.932, 120.875], ["M9", 379.932, 124.075], ["M9", 379.932, 127.275],
-    ["M9", 369.932, 114.475], ["M9", 369.932, 117.675], ["M9", 369.932, 120.875], ["M9", 369.932, 124.075], ["M9", 369.932, 127.275]
+    ["M9", 29.716, 14.475], ["M9", 29.716, 17.675], ["M9", 29.716, 20.875], ["M9", 29.716, 24.075], ["M9", 29.716, 27.275],
+    ["M9", 19.716, 14.475], ["M9", 19.716, 17.675], ["M9", 19.716, 20.875], ["M9", 19.716, 24.075], ["M9", 19.716, 27.275],
+    ["M9", 179.716, 14.475], ["M9", 179.716, 17.675], ["M9", 179.716, 20.875], ["M9", 179.716, 24.075], ["M9", 179.716, 27.275],
+    ["M9", 169.716, 14.475], ["M9", 169.716, 17.675], ["M9", 169.716, 20.875], ["M9", 169.716, 24.075], ["M9", 169.716, 27.275],
+    ["M9", 329.716, 14.475], ["M9", 329.716, 17.675], ["M9", 329.716, 20.875], ["M9", 329.716, 24.075], ["M9", 329.716, 27.275],
+    ["M9", 319.716, 14.475], ["M9", 319.716, 17.675], ["M9", 319.716, 20.875], ["M9", 319.716, 24.075], ["M9", 319.716, 27.275],
+    ["M9", 479.716, 14.475], ["M9", 479.716, 17.675], ["M9", 479.716, 20.875], ["M9", 479.716, 24.075], ["M9", 479.716, 27.275],
+    ["M9", 469.716, 14.475], ["M9", 469.716, 17.675], ["M9", 469.716, 20.875], ["M9", 469.716, 24.075], ["M9", 469.716, 27.275],
+    ["M9", 129.716, 64.475], ["M9", 129.716, 67.675], ["M9", 129.716, 70.875], ["M9", 129.716, 74.075], ["M9", 129.716, 77.275],
+    ["M9", 119.716, 64.475], ["M9", 119.716, 67.675], ["M9", 119.716, 70.875], ["M9", 119.716, 74.075], ["M9", 119.716, 77.275],
+    ["M9", 279.716, 64.475], ["M9", 279.716, 67.675], ["M9", 279.716, 70.875], ["M9", 279.716, 74.075], ["M9", 279.716, 77.275],
+    ["M9", 269.716, 64.475], ["M9", 269.716, 67.675], ["M9", 269.716, 70.875], ["M9", 269.716, 74.075], ["M9", 269.716, 77.275],
+    ["M9", 429.716, 64.475], ["M9", 429.716, 67.675], ["M9", 429.716, 70.875], ["M9", 429.716, 74.075], ["M9", 429.716, 77.275],
+    ["M9", 419.716, 64.475], ["M9", 419.716, 67.675], ["M9", 419.716, 70.875], ["M9", 419.716, 74.075], ["M9", 419.716, 77.275],
+    ["M9", 79.716, 114.475], ["M9", 79.716, 117.675], ["M9", 79.716, 120.875], ["M9", 79.716, 124.075], ["M9", 79.716, 127.275],
+    ["M9", 69.716, 114.475], ["M9", 69.716, 117.675], ["M9", 69.716, 120.875], ["M9", 69.716, 124.075], ["M9", 69.716, 127.275],
+    ["M9", 229.716, 114.475], ["M9", 229.716, 117.675], ["M9", 229.716, 120.875], ["M9", 229.716, 124.075], ["M9", 229.716, 127.275],
+    ["M9", 219.716, 114.475], ["M9", 219.716, 117.675], ["M9", 219.716, 120.875], ["M9", 219.716, 124.075], ["M9", 219.716, 127.275],
+    ["M9", 379.716, 114.475], ["M9", 379.716, 117.675], ["M9", 379.716, 120.875], ["M9", 379.716, 124.075], ["M9", 379.716, 127.275],
+    ["M9", 369.716, 114.475], ["M9", 369.716, 117.675], ["M9", 369.716, 120.875], ["M9", 369.716, 124.075], ["M9", 369.716, 127.275]
 ]
 sources.VDD = [
-    ["M9", 73.265, 14.475], ["M9", 73.265, 17.675], ["M9", 73.265, 20.875], ["M9", 73.265, 24.075], ["M9", 73.265, 27.275],
-    ["M9", 223.265, 14.475], ["M9", 223.265, 17.675], ["M9", 223.265, 20.875], ["M9", 223.265, 24.075], ["M9", 223.265, 27.275],
-    ["M9", 373.265, 14.475], ["M9", 373.265, 17.675], ["M9", 373.265, 20.875], ["M9", 373.265, 24.075], ["M9", 373.265, 27.275],
-    ["M9", 23.265, 64.475], ["M9", 23.265, 67.675], ["M9", 23.265, 70.875], ["M9", 23.265, 74.075], ["M9", 23.265, 77.275],
-    ["M9", 173.265, 64.475], ["M9", 173.265, 67.675], ["M9", 173.265, 70.875], ["M9", 173.265, 74.075], ["M9", 173.265, 77.275],
-    ["M9", 323.265, 64.475], ["M9", 323.265, 67.675], ["M9", 323.265, 70.875], ["M9", 323.265, 74.075], ["M9", 323.265, 77.275],
-    ["M9", 473.265, 64.475], ["M9", 473.265, 67.675], ["M9", 473.265, 70.875], ["M9", 473.265, 74.075], ["M9", 473.265, 77.275],
-    ["M9", 123.265, 114.475], ["M9", 123.265, 117.675], ["M9", 123.265, 120.875], ["M9", 123.265, 124.075], ["M9", 123.265, 127.275],
-    ["M9", 273.265, 114.475], ["M9", 273.265, 117.675], ["M9", 273.265, 120.875], ["M9", 273.265, 124.075], ["M9", 273.265, 127.275],
-    ["M9", 423.265, 114.475], ["M9", 423.265, 117.675], ["M9", 423.265, 120.875], ["M9", 423.265, 124.075], ["M9", 423.265, 127.275]
+    ["M9", 73.049, 14.475], ["M9", 73.049, 17.675], ["M9", 73.049, 20.875], ["M9", 73.049, 24.075], ["M9", 73.049, 27.275],
+    ["M9", 223.049, 14.475], ["M9", 223.049, 17.675], ["M9", 223.049, 20.875], ["M9", 223.049, 24.075], ["M9", 223.049, 27.275],
+    ["M9", 373.049, 14.475], ["M9", 373.049, 17.675], ["M9", 373.049, 20.875], ["M9", 373.049, 24.075], ["M9", 373.049, 27.275],
+    ["M9", 23.049, 64.475], ["M9", 23.049, 67.675], ["M9", 23.049, 70.875], ["M9", 23.049, 74.075], ["M9", 23.049, 77.275],
+    ["M9", 173.049, 64.475], ["M9", 173.049, 67.675], ["M9", 173.049, 70.875], ["M9", 173.049, 74.075], ["M9", 173.049, 77.275],
+    ["M9", 323.049, 64.475], ["M9", 323.049, 67.675], ["M9", 323.049, 70.875], ["M9", 323.049, 74.075], ["M9", 323.049, 77.275],
+    ["M9", 473.049, 64.475], ["M9", 473.049, 67.675], ["M9", 473.049, 70.875], ["M9", 473.049, 74.075], ["M9", 473.049, 77.275],
+    ["M9", 123.049, 114.475], ["M9", 123.049, 117.675], ["M9", 123.049, 120.875], ["M9", 123.049, 124.075], ["M9", 123.049, 127.275],
+    ["M9", 273.049, 114.475], ["M9", 273.049, 117.675], ["M9", 273.049, 120.875], ["M9", 273.049, 124.075], ["M9", 273.049, 127.275],
+    ["M9", 423.049, 114.475], ["M9", 423.049, 117.675], ["M9", 423.049, 120.875], ["M9", 423.049, 124.075], ["M9", 423.049, 127.275]
 ]
 sources.VSS = [
-    ["M9", 126.598, 14.475], ["M9", 126.598, 17.675], ["M9", 126.598, 20.875], ["M9", 126.598, 24.075], ["M9", 126.598, 27.275],
-    ["M9", 116.598, 14.475], ["M9", 116.598, 17.675], ["M9", 116.598, 20.875], ["M9", 116.598, 24.075], ["M9", 116.598, 27.275],
-    ["M9", 276.598, 14.475], ["M9", 276.598, 17.675], ["M9", 276.598, 20.875], ["M9", 276.598, 24.075], ["M9", 276.598, 27.275],
-    ["M9", 266.598, 14.475], ["M9", 266.598, 17.675], ["M9", 266.598, 20.875], ["M9", 266.598, 24.075], ["M9", 266.598, 27.275],
-    ["M9", 426.598, 14.475], ["M9", 426.598, 17.675], ["M9", 426.598, 20.875], ["M9", 426.598, 24.075], ["M9", 426.598, 27.275],
-    ["M9", 416.598, 14.475], ["M9", 416.598, 17.675], ["M9", 416.598, 20.875], ["M9", 416.598, 24.075], ["M9", 416.598, 27.275],
-    ["M9", 76.598, 64.475], ["M9", 76.598, 67.675], ["M9", 76.598, 70.875], ["M9", 76.598, 74.075], ["M9", 76.598, 77.275],
-    ["M9", 66.598, 64.475], ["M9", 66.598, 67.675], ["M9", 66.598, 70.875], ["M9", 66.598, 74.075], ["M9", 66.598, 77.275],
-    ["M9", 226.598, 64.475], ["M9", 226.598, 67.675], ["M9", 226.598, 70.875], ["M9", 226.598, 74.075], ["M9", 226.598, 77.275],
-    ["M9", 216.598, 64.475], ["M9", 216.598, 67.675], ["M9", 216.598, 70.875], ["M9", 216.598, 74.075], ["M9", 216.598, 77.275],
-    ["M9", 376.598, 64.475], ["M9", 376.598, 67.675], ["M9", 376.598, 70.875], ["M9", 376.598, 74.075], ["M9", 376.598, 77.275],
-    ["M9", 366.598, 64.475], ["M9", 366.598, 67.675], ["M9", 366.598, 70.875], ["M9", 366.598, 74.075], ["M9", 366.598, 77.275],
-    ["M9", 26.598, 114.475], ["M9", 26.598, 117.675], ["M9", 26.598, 120.875], ["M9", 26.598, 124.075], ["M9", 26.598, 127.275],
-    ["M9", 16.598, 114.475], ["M9", 16.598, 117.675], ["M9", 16.598, 120.875], ["M9", 16.598, 124.075], ["M9", 16.598, 127.275],
-    ["M9", 176.598, 114.475], ["M9", 176.598, 117.675], ["M9", 176.598, 120.875], ["M9", 176.598, 124.075], ["M9", 176.598, 127.275],
-    ["M9", 166.598, 114.475], ["M9", 166.598, 117.675], ["M9", 166.598, 120.875], ["M9", 166.598, 124.075], ["M9", 166.598, 127.275],
-    ["M9", 326.598, 114.475], ["M9", 326.598, 117.675], ["M9", 326.598, 120.875], ["M9", 326.598, 124.075], ["M9", 326.598, 127.275],
-    ["M9", 316.598, 114.475], ["M9", 316.598, 117.675], ["M9", 316.598, 120.875], ["M9", 316.598, 124.075], ["M9", 316.598, 127.275],
-    ["M9", 476.598, 114.475], ["M9", 476.598, 117.675], ["M9", 476.598, 120.875], ["M9", 476.598, 124.075], ["M9", 476.598, 127.275],
-    ["M9", 466.598, 114.475], ["M9", 466.598, 117.675], ["M9", 466.598, 120.875], ["M9", 466.598, 124.075], ["M9", 466.598, 127.275]
+    ["M9", 126.382, 14.475], ["M9", 126.382, 17.675], ["M9", 126.382, 20.875], ["M9", 126.382, 24.075], ["M9", 126.382, 27.275],
+    ["M9", 116.382, 14.475], ["M9", 116.382, 17.675], ["M9", 116.382, 20.875], ["M9", 116.382, 24.075], ["M9", 116.382, 27.275],
+    ["M9", 276.382, 14.475], ["M9", 276.382, 17.675], ["M9", 276.382, 20.875], ["M9", 276.382, 24.075], ["M9", 276.382, 27.275],
+    ["M9", 266.382, 14.475], ["M9", 266.382, 17.675], ["M9", 266.382, 20.875], ["M9", 266.382, 24.075], ["M9", 266.382, 27.275],
+    ["M9", 426.382, 14.475], ["M9", 426.382, 17.675], ["M9", 426.382, 20.875], ["M9", 426.382, 24.075], ["M9", 426.382, 27.275],
+    ["M9", 416.382, 14.475], ["M9", 416.382, 17.675], ["M9", 416.382, 20.875], ["M9", 416.382, 24.075], ["M9", 416.382, 27.275],
+    ["M9", 76.382, 64.475], ["M9", 76.382, 67.675], ["M9", 76.382, 70.875], ["M9", 76.382, 74.075], ["M9", 76.382, 77.275],
+    ["M9", 66.382, 64.475], ["M9", 66.382, 67.675], ["M9", 66.382, 70.875], ["M9", 66.382, 74.075], ["M9", 66.382, 77.275],
+    ["M9", 226.382, 64.475], ["M9", 226.382, 67.675], ["M9", 226.382, 70.875], ["M9", 226.382, 74.075], ["M9", 226.382, 77.275],
+    ["M9", 216.382, 64.475], ["M9", 216.382, 67.675], ["M9", 216.382, 70.875], ["M9", 216.382, 74.075], ["M9", 216.382, 77.275],
+    ["M9", 376.382, 64.475], ["M9", 376.382, 67.675], ["M9", 376.382, 70.875], ["M9", 376.382, 74.075], ["M9", 376.382, 77.275],
+    ["M9", 366.382, 64.475], ["M9", 366.382, 67.675], ["M9", 366.382, 70.875], ["M9", 366.382, 74.075], ["M9", 366.382, 77.275],
+    ["M9", 26.382, 114.475], ["M9", 26.382, 117.675], ["M9", 26.382, 120.875], ["M9", 26.382, 124.075], ["M9", 26.382, 127.275],
+    ["M9", 16.382, 114.475], ["M9", 16.382, 117.675], ["M9", 16.382, 120.875], ["M9", 16.382, 124.075], ["M9", 16.382, 127.275],
+    ["M9", 176.382, 114.475], ["M9", 176.382, 117.675], ["M9", 176.382, 120.875], ["M9", 176.382, 124.075], ["M9", 176.382, 127.275],
+    ["M9", 166.382, 114.475], ["M9", 166.382, 117.675], ["M9", 166.382, 120.875], ["M9", 166.382, 124.075], ["M9", 166.382, 127.275],
+    ["M9", 326.382, 114.475], ["M9", 326.382, 117.675], ["M9", 326.382, 120.875], ["M9", 326.382, 124.075], ["M9", 326.382, 127.275],
+    ["M9", 316.382, 114.475], ["M9", 316.382, 117.675], ["M9", 316.382, 120.875], ["M9", 316.382, 124.075], ["M9", 316.382, 127.275],
+    ["M9", 476.382, 114.475], ["M9", 476.382, 117.675], ["M9", 476.382, 120.875], ["M9", 476.382, 124.075], ["M9", 476.382, 127.275],
+    ["M9", 466.382, 114.475], ["M9", 466.382, 117.675], ["M9", 466.382, 120.875], ["M9", 466.382, 124.075], ["M9", 466.382, 127.275]
 ]
 
 # SCAN
