@@ -122,6 +122,8 @@ and the slots move on by one stop each cycle.
   straight to the insertion mux. A stop takes an empty slot whose home is
   another stop only when it has no request outstanding on the rail, or when
   its queue head has waited 8 cycles. Its own home slot it may always take.
+  The wait counts from the cycle in which the request reaches the head of the
+  queue.
 - **Why borrowing is limited.** With free borrowing, a staggered start locks
   each rail at 5 requests per 48 cycles per stop (1,666 per kcycle over both
   rails). A stop released from its outstanding limit takes a run of empty
@@ -147,6 +149,26 @@ and the slots move on by one stop each cycle.
   sent. Each stop's table holds at most one entry for each request
   outstanding on its rail, so it holds at most 8 x ``N_OUT`` = ``IFT_DEPTH``
   entries and cannot overflow.
+
+Legal traffic stays well below these bounds. A snooper's entry lives from the
+request's arrival until its partial response leaves stage 2, which is 27 - 3d
+cycles for a request inserted d stops upstream (24 at the next stop, 6 at the
+last snooper), plus any wait of the last snooper's launch for a slot. At most
+one request reaches a stop per cycle and rail, and a stop with requests
+outstanding inserts about once a lap, so each originator holds about one
+entry per 8 cycles of that lifetime. The tile bench reaches 17 snoop entries
+per rail (20 with the stop's own records) with stops that count the wait as
+above, and 22 (25) when its model stops count it from the request's arrival
+in the queue, against 48. If a table were ever full, the stop would deliver
+nothing for an arriving snoop, as if it held no snoop credit (seen in a
+bench run that breaks the outstanding limit on purpose).
+
+Own-request records follow the same reasoning. A record outlives its
+request's outstanding time by at most 23 cycles (a granted request's record
+closes 8 cycles after its outcome leaves and is kept 15 more), and in that
+time the stop inserts at most 4 more requests. A rail therefore holds at most
+``N_OUT`` + 4 = 10 of its 12 records, and the bench reaches 9. A stop with no
+free record keeps its queue head waiting, which costs throughput only.
 
 Snoop delivery and the in-flight table
 --------------------------------------
