@@ -28,6 +28,36 @@ foreach round {1 2} {
     estimate_parasitics -global_routing
     read_constraints
 }
+
+# INPUT BUFFERS
+# The placement stage's port buffering leaves some inputs out, and its setup
+# repair may hang logic straight on such a port, which sign-off refuses. Such
+# an input gets a buffer here, and its net is held again.
+global_route -start_incremental
+set rebuffered 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} continue
+    set net [$bterm getNet]
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {$logic} {
+        $net setDoNotTouch 0
+        insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+            -buffer_name port_buffer -net_name port_net
+        $net setDoNotTouch 1
+        incr rebuffered
+    }
+}
+puts "inputs buffered again: $rebuffered"
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+read_constraints
 global_connect
 
 # REPORTS
