@@ -46,3 +46,6 @@ stop-slack-01,signoff slack,30.2,0.0,9.4,,,,23e6f89
 top-slack-04,signoff slack,35.9,0.0,9.2,,,,23e6f89
 stop-route-10,route,21.0,0.0,11.4,0,0,4665.0,be141e5
 top-route-06,route,34.4,0.0,11.3,0,0,3134.5,676315b
+stop-signoff-05,signoff (stopped),,,,,,,be141e5
+stop-route-11,route,20.7,0.0,11.4,0,0,,b7e2be1
+top-route-07,route,41.2,0.0,10.1,0,0,3081.5,b7e2be1
