@@ -49,3 +49,4 @@ top-route-06,route,34.4,0.0,11.3,0,0,3134.5,676315b
 stop-signoff-05,signoff (stopped),,,,,,,be141e5
 stop-route-11,route,20.7,0.0,11.4,0,0,,b7e2be1
 top-route-07,route,41.2,0.0,10.1,0,0,3081.5,b7e2be1
+stop-signoff-06,signoff,20.7,0.0,11.4,0,0,4640.8,0bd7a93
