@@ -3,9 +3,10 @@ Ring stop budgets
 
 The ring stop is hardened once and placed eight times, so its outline, its
 pins and its share of every cycle that crosses its edge are fixed for all
-copies. This note derives them. The sizes come from the first synthesis at
-``IFT_DEPTH`` = 48 and its placement. Where they differ from the planning
-outline in the specification, the measured figure holds.
+copies. This note derives them. The sizes come from the synthesis of the
+final RTL at ``IFT_DEPTH`` = 48 and its placement (stop-route-11). Where they
+differ from the planning outline in the specification, the measured figure
+holds.
 
 Size
 ----
@@ -26,28 +27,29 @@ outside. The width is then rounded up to whole 0.054 um sites.
 ============================== ================ ==============================
 Figure                         Value            Source
 ============================== ================ ==============================
-cells                          27,225           synthesis
+cells                          27,131           synthesis
 flops                          5,233            synthesis, all of them scanned
 clock gates                    96               synthesis (ICGx1)
-cell area                      3,685 um2        synthesis
+cell area                      3,681 um2        synthesis
 scan twins                     +381 um2         5,233 flops
-sized area                     4,067 um2
-core at 62%                    6,561 um2        115.72 x 56.70 um, 210 rows
+sized area                     4,062 um2
+core at 62%                    6,552 um2        115.56 x 56.70 um, 210 rows
 margin                         1.08 um          four rows, at every edge
-die                            117.88 x 58.86   2.00 : 1
-placed utilization             67.0%            cells and taps over the core
+die                            117.72 x 58.86   2.00 : 1
+placed utilization             66.9%            cells and taps over the core
 ============================== ================ ==============================
 
 Utilization in this note means the sized area over the core, which is what
-sets the cost of eight copies. Taps, port buffers and timing repair add 5.0
+sets the cost of eight copies. Taps, port buffers and timing repair add 4.9
 points by the end of placement, and the clock tree and hold repair will add
 more. The floorplan check allows the placed figure up to 69%.
 
-The tile is 22% wider and 22% taller than the planning outline of 95 x 47.5
+The tile is 24% wider and 24% taller than the planning outline of 95 x 47.5
 um, which assumed 3,700 flops. At 48 table entries per rail it holds 5,233.
-These figures are those of the final RTL (stop-route-07). The first synthesis
-of the same table depth had 26,388 cells and 5,063 flops, and the records of
-the claim interval added the rest.
+The first synthesis of the same table depth had 26,388 cells and 5,063 flops,
+and the records of the claim interval added the rest. The outcome parity
+check (be141e5) then took 94 cells and 4.4 um2 off, and the die three sites
+of width (117.88 um in stop-route-07).
 
 Pins
 ----
@@ -64,15 +66,15 @@ Edge   Ports                            Pins  Layer  Placement
 west   ``req_in_*``, ``presp_out_*``    344   M4     every third track (0.144 um),
                                                      centred on the core
 east   ``req_out_*``, ``presp_in_*``    344   M4     at the height of the west partner
-north  ``agt_*``                        536   M5     port order, evenly spread
-south  ``clk``, ``stop_rst``,           42    M5     port order, evenly spread,
+north  ``agt_*``                        538   M5     port order, evenly spread
+south  ``clk``, ``stop_rst``,           43    M5     port order, evenly spread,
        ``stop_id``, ``cfg_*``,                       ``clk`` in the middle
        ``sts_*``, ``scan_*``,
        ``test_mode``
 ====== ================================ ===== ====== ================================
 
-The supply pins are the M6 straps of the grid. Nothing of the tile lies above
-M6.
+Pin counts are those of the tile's abstract (stop-route-11). The supply pins
+are the M6 straps of the grid. Nothing of the tile lies above M6.
 
 Port budgets
 ------------
@@ -176,8 +178,10 @@ pins.
   apart, about 0.3 mV.
 
 The sum, about 1 mV, leaves room for a power figure twice our estimate. The
-straps take 4% of the M5 tracks and 11% of the M6 tracks. These figures are
-estimates until the drop of the routed tile is measured.
+straps take 4% of the M5 tracks and 11% of the M6 tracks. The routed tile
+draws 12.2 mW at the workload and drops 1.86 mV (0.27%) on VDD_RING and
+2.32 mV (0.33%) on VSS (stop-signoff-06), within its share but above this
+estimate.
 
 The estimate holds only where every rail meets a strap of its net within half
 a pitch. At an edge of the core the regular pattern can leave up to 5 um of
@@ -189,8 +193,8 @@ in the east and the drop rose to 0.53% (stop-signoff-03).
 Scan
 ----
 
-The tile has four chains of 1,309 flops (one of 1,306), cut from the first
-placement into four strips from west to east. A chain climbs the west half of
-its strip and comes down the east half, so both of its ends lie near the scan
-pins on the south edge. The scan flop SDFH has only QN, so the shifted bit is
+The tile has four chains, three of 1,309 flops and one of 1,306
+(stop-route-11), cut from the first placement into four strips from west to
+east. A chain climbs the west half of its strip and comes down the east half,
+so both of its ends lie near the scan pins on the south edge. The scan flop SDFH has only QN, so the shifted bit is
 inverted at every stage, and the patterns must allow for that.

@@ -11,8 +11,9 @@ and the spine between the rows. The floorplan script
 abstract and the synthesized netlist, so the same script serves each new stop
 outline.
 
-The figures below are those of the final routed stop, 117.882 x 58.86 um, at
-IFT_DEPTH 48 (stop-route-07 and top-route-04). The last section compares them with the earlier outlines.
+The figures below are those of the final routed stop, 117.720 x 58.860 um at
+``IFT_DEPTH`` = 48, and of the top built over it (stop-route-11 and
+top-route-07). The last section compares them with the earlier outlines.
 
 Die outline
 -----------
@@ -26,11 +27,11 @@ stops.
 Part along x                Size (um)   Reason
 =========================== =========== ==========================================
 west U-turn channel         9.072       9 um set, rounded to sites, then on track
-four stops                  4 x 117.882 stop outline
-three channels in a row     3 x 2.214   row pitch rounded up to the track period
-lower row offset            0.270       puts the R180 pins on the M5 tracks
+four stops                  4 x 117.720 stop outline
+three channels in a row     3 x 2.376   row pitch rounded up to the track period
+lower row offset            0           the R180 pins already lie on the M5 tracks
 east U-turn channel         9.018       9 um set, rounded to sites
-**die width**               496.530
+**die width**               496.098
 =========================== =========== ==========================================
 
 =========================== =========== ==========================================
@@ -50,8 +51,8 @@ core margin, north          1.08
 **die height**              141.75
 =========================== =========== ==========================================
 
-The die is therefore 496.5 x 141.8 um, 70,383 um2, of which the stops take
-55,508 um2 (79%). Both U-turn channels stay under the 10 um that the
+The die is therefore 496.1 x 141.8 um, 70,322 um2, of which the stops take
+55,432 um2 (79%). Both U-turn channels stay under the 10 um that the
 specification allows.
 
 Stops
@@ -65,31 +66,34 @@ can therefore land on its M4 tracks only every 2.16 um in y and on its M5
 tracks every 0.432 um in x. R180 moves the pins by part of a track against
 R0, so the script searches each row apart and takes the nearest legal place.
 
-The stop plus the 2.16 um channel that we ask for is 120.042 um, which is not
+The stop plus the 2.16 um channel that we ask for is 119.880 um, which is not
 a whole number of track periods, and the stops after the first in a row would
 then miss their tracks. The script rounds the row pitch up to 278 periods
-(120.096 um), so the channel in a row is 2.214 um.
+(120.096 um), so the channel in a row is 2.376 um. At this stop width the
+turned stops land on their tracks directly under the upper row, so both rows
+start at the same x and both U-turn channels are the same in the two rows.
 
 ======= ========= ========= ======
 Stop    x (um)    y (um)    Orient
 ======= ========= ========= ======
-u_stop0 9.072     75.600    R0
-u_stop1 127.872   75.600    R0
-u_stop2 246.672   75.600    R0
-u_stop3 365.472   75.600    R0
-u_stop4 365.580   5.940     R180
-u_stop5 246.780   5.940     R180
-u_stop6 127.980   5.940     R180
-u_stop7 9.180     5.940     R180
+u_stop0 9.072     77.760    R0
+u_stop1 129.168   77.760    R0
+u_stop2 249.264   77.760    R0
+u_stop3 369.360   77.760    R0
+u_stop4 369.360   7.020     R180
+u_stop5 249.264   7.020     R180
+u_stop6 129.168   7.020     R180
+u_stop7 9.072     7.020     R180
 ======= ========= ========= ======
 
+Positions are the lower left corner of each placed outline (top-route-07).
 Stops are placed FIRM. No rows lie under a stop or in its halo.
 
 Channels
 --------
 
 A hop between neighbours in a row is a straight M4 wire between pins at the
-same height, so the 2.214 um channel only has to give the router room to reach
+same height, so the 2.376 um channel only has to give the router room to reach
 both pins. A U-turn carries 344 wires (258 on the request rail, 86 on the
 partial-response rail) vertically past the row end. M3, M5 and M7 give 64
 tracks per um, and the M7 supply straps take about a third of M7, so the 9 um
@@ -106,18 +110,18 @@ Strips
 
 Each strip segment spans one stop and one channel, 120.096 um. It holds the
 stop's agent-port registers, its clamps, its clamp enable register
-(``u_iso_controlN``) and one buffer for every one of its 536 agent pins. The
-worst segment holds 189.4 um2, with every flop counted as its scan twin and
-every port buffer as a BUFx2. At 50% this needs 3.18 um, or 12 rows. A strip
-must also hold one M8 pair of VDD and VSS, which the grid generator places
-only where 3.4 um are free, so the north strip takes 13 rows (3.51 um). The
-south strip takes 7 more rows, because the lower row can only sit on its
-tracks 2.16 um apart, and it ends at 20 rows (5.40 um).
+(``u_iso_controlN``) and one buffer for every one of its 538 agent pins. The
+worst segment holds 189.5 um2 (top-route-07), with every flop counted as its
+scan twin and every port buffer as a BUFx2. At 50% this needs 3.16 um, or 12
+rows. A strip must also hold one M8 pair of VDD and VSS, which the grid
+generator places only where 3.4 um are free, so the north strip takes 13 rows
+(3.51 um). The south strip takes 7 more rows, because the lower row can only
+sit on its tracks 2.16 um apart, and it ends at 20 rows (5.40 um).
 
-After placement in top-route-01 the north strip segments were 48% full and the
-south ones 38%. The final south strip has four rows more.
-The hold buffers on the agent inputs (see Clock tree) are added later, once
-the fences are lifted.
+After placement in top-route-07 the north strip segments are 47% to 48% full
+and the south ones 31%, since the south strip has seven rows more. The hold
+buffers on the agent inputs (see Clock tree) are added later, once the fences
+are lifted.
 
 Spine
 -----
@@ -133,17 +137,17 @@ its cells. The clock root sits at the centre of the stops.
 ============ ======================================== ========= ============= ===========
 Box          Modules                                  Cells um2 x (um)        Width (um)
 ============ ======================================== ========= ============= ===========
-spine_apb    u_apb_regs, u_cfg_shadow,                316.4     189.7 - 243.0 53.3
+spine_apb    u_apb_regs, u_cfg_shadow,                316.5     192.3 - 245.6 53.3
              u_pclk_reset_sync
-spine_root   u_power_seq, u_clk_reset_sync,           29.9      243.0 - 248.0 5.0
+spine_root   u_power_seq, u_clk_reset_sync,           29.8      245.6 - 250.6 5.0
              u_stop_clock_gate0 to 7
-spine_status u_ring_status                            320.2     248.0 - 301.9 53.9
+spine_status u_ring_status                            319.9     250.6 - 304.4 53.9
 ============ ======================================== ========= ============= ===========
 
 Each stop's reset pipeline and status clamps go in a spine column under its
 spine pins, one for stop N and stop 7-N below it together, and cut back where
-it would reach into the middle boxes. After placement the middle boxes are 60%
-to 63% full.
+it would reach into the middle boxes. Boxes and fill are those of
+top-route-07, in which placement left the middle boxes 60% to 63% full.
 
 Regions
 -------
@@ -192,8 +196,8 @@ ports from the north. They alternate between M4 and M6 on every second track.
 Scan
 ----
 
-The top's 3,108 flops become scan flops after the floorplan and are stitched
-by location after a first placement, in two chains:
+The top's 3,116 flops become scan flops after the floorplan and are stitched
+by location after a first placement, in two chains (top-route-07):
 
 * chain 32, the 2,663 clk flops, runs as a loop from the west pins along the
   north strip, takes the spine's flops where it passes the middle, and comes
@@ -214,34 +218,35 @@ Clock tree
 The clock enters on the west edge, and the tree starts from one root buffer at
 the centre of the spine, beside the eight stop clock gates. The tree builder
 reads each stop's insertion delay from the clock tree path arcs of its timing
-model (about 185 ps at SS and 100 ps at FF) and drives the stop's clock pin
-that much earlier than the top's registers, so the stop registers and the
+model (177 to 179 ps at SS and about 96 ps at FF) and drives the stop's clock
+pin that much earlier than the top's registers, so the stop registers and the
 top's agent-port registers see the same arrival. At SS the top's registers
-sit about 465 ps after the clock port, and the stop clock pins about 285 ps.
+sit about 514 ps after the clock port, and the stop clock pins 330 to 343 ps.
 
-========================================= =========== ==========
-Figure (routed, extracted), ps            SS          FF
-========================================= =========== ==========
-mean arrival, agent-port registers        463.7       258.5
-agent-port registers against their mean   -9.8..10.6  -5.3..6.2
-stop registers against that mean          4.5..10.9   4.2..7.2
-========================================= =========== ==========
+========================================= ============ ==========
+Figure (top-route-07, routed), ps         SS           FF
+========================================= ============ ==========
+mean arrival, agent-port registers        513.9        289.8
+agent-port registers against their mean   -14.0..13.5  -6.8..8.9
+stop registers against that mean          -5.3..6.6    -3.6..6.3
+========================================= ============ ==========
 
 In shift both clocks run at 100 MHz in phase and are timed together. The pclk
 tree alone reaches its registers about 220 ps after its port, 300 ps before
 the clk registers, and every pclk to clk path of the configuration handshake
 then missed hold in shift by up to 224 ps. Buffers ahead of the pclk tree
-(eight BUFx4 at the west end of the spine) bring its registers to 30 ps or
-less before the mean clk arrival at SS. They are left a little early because
-the clk to pclk paths of the status snapshot are shorter than the pclk to clk
-paths of the handshake. At FF the two directions then keep 8 and 100 ps of
-hold slack in shift.
+(nine BUFx4 at the west end of the spine in top-route-07) bring its registers
+to 30 ps or less before the mean clk arrival at SS, 547.0 against 559.5 ps
+after the tree. They are left a little early because the clk to pclk paths of
+the status snapshot are shorter than the pclk to clk paths of the handshake.
+Every path of top-route-07 meets hold in shift, by 10.1 ps at FF at the
+worst.
 
 Every agent input is budgeted from the mean register arrival with no delay at
 all, so with the derates it needs about 40 ps of hold padding at FF. Hold
 repair may use the kit's hold buffers (HB1 to HB4), which the flow otherwise
-bars as weak cells, and about 7,400 of the top's 26,500 cells are such
-buffers, most of them on the agent inputs.
+bars as weak cells. In top-route-07 they are 7,989 of the top's 27,214 cells,
+most of them on the agent inputs.
 
 Power grid
 ----------
@@ -271,32 +276,35 @@ All via arrays from M6 up to M7, and the stacks from the rails to M7, use a cut
 pitch of 0.078 um (V6 spacing), and the M8 to M9 vias 0.114 um.
 
 The grid was first drawn with 1.6 um straps on M8 (8 um pitch) and M9, and
-with one feed point per strap under a bump. Each stop draws 11.9 mW from
-VDD_RING in the sustained workload, and sign-off measured 3.11% of drop on
+with one feed point per strap under a bump. With each stop drawing 11.9 mW
+from VDD_RING in the sustained workload, sign-off measured 3.11% of drop on
 VDD_RING and 2.23% on VSS, at the middle of the lower stops, against the 2.0%
 that the specification gives the top. With the wider straps and the feed
-points along each pad (see Bumps), sign-off measures the drop below.
+points along each pad (see Bumps), sign-off measures the drop below on the
+final layout (top-signoff-06).
 
 ======== ============ ========== ============
 Net      Power (mW)   Drop (mV)  Drop (%)
 ======== ============ ========== ============
-VDD      7.1          4.8        0.68
-VDD_RING 95.2         10.2       1.46
-VSS      102.3        10.0       1.43
+VDD      7.6          5.4        0.77
+VDD_RING 97.6         12.0       1.72
+VSS      105.2        10.1       1.44
 ======== ============ ========== ============
 
 The stops draw their current at their M6 pins, since their timing views
-carry no power, so the stops' own drop (0.4% at most by the tile's share)
-comes on top.
+carry no power, so the stops' own drop comes on top. The tile's share is
+0.4%, and the tile measures 0.27% on VDD_RING and 0.33% on VSS
+(stop-signoff-06).
 
 Bumps
 -----
 
 The bump array has a 50 um pitch and pads of 16 um, so a pad centre must lie
-8 um inside the die. That allows 10 columns and 3 rows, centred on the die:
+8 um inside the die. That allows 10 columns and 3 rows, centred on the die
+(top-route-07):
 
-* columns at x = 20.457 + 50 i um, i = 0 to 9
-* rows at y = 19.255 + 50 j um, j = 0 to 2
+* columns at x = 23.049 + 50 i um, i = 0 to 9
+* rows at y = 20.875 + 50 j um, j = 0 to 2
 * the bump in column i and row j is on net (i + j) mod 3 of VDD_RING, VDD, VSS
 
 Each M9 set is placed so that its VDD strap lies under the centre of each bump
@@ -313,17 +321,21 @@ configuration carries the same points.
 Earlier outlines
 ----------------
 
-============================== ============== ============== ============== ==============
-Figure                         Planning       First tile     Routed tile    Final tile
-============================== ============== ============== ============== ==============
-stop (um)                      95.04 x 47.52  110.32 x 55.08 116.32 x 57.78 117.88 x 58.86
-die (um)                       404.9 x 120.2  465.9 x 133.9  490.9 x 138.5  496.5 x 141.8
-channel in a row (um)          2.16           2.16           2.484          2.214
-U-turn channels (um)           9.07, 9.02     9.07, 9.02     9.07, 9.02     9.07, 9.02
-north and south strip rows     15, 22         14, 18         13, 16         13, 20
-spine rows                     40             40             40             40
-bumps                          8 x 3          9 x 3          10 x 3         10 x 3
-============================== ============== ============== ============== ==============
+============================== ============== ============== ============== ============== ==============
+Figure                         Planning       First tile     Routed tile    Records        Final tile
+============================== ============== ============== ============== ============== ==============
+stop (um)                      95.04 x 47.52  110.32 x 55.08 116.32 x 57.78 117.88 x 58.86 117.72 x 58.86
+die (um)                       404.9 x 120.2  465.9 x 133.9  490.9 x 138.5  496.5 x 141.8  496.1 x 141.8
+channel in a row (um)          2.16           2.16           2.484          2.214          2.376
+U-turn channels (um)           9.07, 9.02     9.07, 9.02     9.07, 9.02     9.07, 9.02     9.07, 9.02
+north and south strip rows     15, 22         14, 18         13, 16         13, 20         13, 20
+spine rows                     40             40             40             40             40
+bumps                          8 x 3          9 x 3          10 x 3         10 x 3         10 x 3
+============================== ============== ============== ============== ============== ==============
 
-The final tile is the routed tile after the claim-interval records were
-added to the RTL.
+The records column is the routed tile after the claim-interval records were
+added to the RTL (stop-route-07 and top-route-04). The final tile is three
+sites narrower, since the RTL change that withholds an outcome with a
+side-band parity error (be141e5) synthesized 4.4 um2 smaller (stop-route-11
+and top-route-07). Its turned row needs no offset, so the lower row's U-turn
+channels now equal the upper row's.

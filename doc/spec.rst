@@ -38,16 +38,16 @@ all, runs/first-synthesis.rst). Values below 40 lose throughput (see Sizes
 and margins).
 
 The design as built is larger. The table gives the cells of each level after
-synthesis, after placement and after routing (stop-route-09, top-route-05),
-with taps, fill and decap cells left out.
+synthesis, after placement and after routing (stop-route-11, top-route-07,
+top-signoff-06), with taps, fill and decap cells left out.
 
 =================== ======== =========== ========= ======== ========
 Level               Planned  First       Synthesis Placed   Routed
                              synthesis
 =================== ======== =========== ========= ======== ========
-``ring_stop``       24,000   24,391      27,225    30,195   31,900
-``snoop_ring`` own  15,000   12,361      12,719    18,929   27,695
-all levels          207,000  207,500     230,519   260,489  282,895
+``ring_stop``       24,000   24,391      27,131    30,267   32,575
+``snoop_ring`` own  15,000   12,361      12,723    18,894   27,214
+all levels          207,000  207,500     229,771   261,030  287,814
 =================== ======== =========== ========= ======== ========
 
 The growth of the stop after synthesis comes from the synthesis settings of
@@ -56,11 +56,13 @@ written, about 2,000 cells) and from the protocol rules that the models
 called for (claim intervals, record closing, the win-claim fold and
 ``ocm_back``: 837 cells and 170 registers, measured by synthesizing the RTL
 before and after that change). Placement and routing add repair buffers
-(3,064), hold buffers (1,484, mostly on scan inputs) and the clock tree (184).
+(3,161), hold buffers (2,206, mostly on scan inputs) and the clock tree (165).
 Scan replaces flops in place and adds no cell, and threshold swaps change
-area, not the count. The top grows most in layout: 7,027 hold buffers pad
-the agent inputs, whose minimum delay is zero at the block edge, and 5,979
-repair buffers drive the long agent and ring nets across the die.
+area, not the count. The top grows most in layout: about 7,700 hold buffers
+pad the agent inputs, whose minimum delay is zero at the block edge, and
+about 5,800 repair buffers drive the long agent and ring nets across the die.
+Sign-off counts 229,718 logic cells in all levels after synthesis, ties and
+buffers aside.
 
 Targets
 -------
@@ -671,7 +673,7 @@ Edge            Signals                              Pins   Tracks
 =============== ==================================== ====== =====================
 west, east      request 2 x (3 + 112 + 14),          344    990 on M4, 742 on M6
                 partial response 2 x (3 + 40)
-outward         agent ports                          536    1,980 on M5
+outward         agent ports                          538    1,980 on M5
 spine side      clock, reset, configuration,         43     ample
                 status, scan
 =============== ==================================== ====== =====================
@@ -694,7 +696,7 @@ spine                             12 um      logic and stop-side wiring
 
 Each stop's share of a strip holds 246 input registers, 246 input buffers and
 290 clamps with their output buffers, about 165 um2 of cells. At 30% density,
-which leaves room for hold buffers and for the 536 port wires crossing it,
+which leaves room for hold buffers and for the 538 port wires crossing it,
 that is 550 um2, or 5.8 um under a 95 um stop, which we round to 6 um. The
 spine holds about 850 flops with their logic, some 600 um2 of cells, which at
 40% over the 390 um between the U-turn channels takes 4 um. Another 8 um
