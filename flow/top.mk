@@ -50,6 +50,7 @@ TOP_PLACED = $(TOP_BUILD)/5_place.odb
 TOP_CTS = $(TOP_BUILD)/6_cts.odb
 TOP_GRT = $(TOP_BUILD)/7_grt.odb
 TOP_ROUTED = $(TOP_BUILD)/8_route.odb
+TOP_ECO = $(TOP_BUILD)/8_eco.odb
 TOP_FINAL = $(TOP_BUILD)/final.odb
 TOP_FINAL_DEF = $(TOP_BUILD)/final.def
 TOP_FINAL_NETLIST = $(TOP_BUILD)/final.v
@@ -145,14 +146,25 @@ $(TOP_ROUTED): $(TOP_BUILD)/route.stamp
 	    $(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_GRT) OUTPUT_DB=$@ $(PNR_RUN) $(TOP_FLOW)/route.tcl)
 	@grep -h 'violations' $(TOP_BUILD)/reports/route.rpt
 
+# ECO ON THE ROUTED TOP
+# Hold cells behind the clamps take faster twins of the same outline.
+eco-top: $(TOP_ECO)
+
+$(TOP_BUILD)/eco.stamp: $(TOP_ROUTED) $(addprefix $(TOP_FLOW)/,open.tcl eco.tcl) FORCE
+	$(call stamp,eco)
+
+$(TOP_ECO): $(TOP_BUILD)/eco.stamp
+	$(call top_logged,8_eco,env $(TOP_ENV) INPUT_DB=$(TOP_ROUTED) OUTPUT_DB=$@ $(PNR_RUN) $(TOP_FLOW)/eco.tcl)
+	@grep -h 'LVT twin' $(TOP_BUILD)/logs/8_eco.log
+
 # FINAL VIEWS AND REPORTS
 route-top: $(TOP_FINAL)
 
-$(TOP_BUILD)/final.stamp: $(TOP_ROUTED) $(TOP_SDC) $(STOP_LIB_SLOW) $(STOP_LIB_FAST) $(addprefix $(TOP_FLOW)/,open.tcl final.tcl) flow/extract.tcl FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_ECO) $(TOP_SDC) $(STOP_LIB_SLOW) $(STOP_LIB_FAST) $(addprefix $(TOP_FLOW)/,open.tcl final.tcl) flow/extract.tcl FORCE
 	$(call stamp,final)
 
 $(TOP_FINAL): $(TOP_BUILD)/final.stamp
-	$(call top_logged,9_final,env $(TOP_ENV) $(TOP_TREE_ENV) INPUT_DB=$(TOP_ROUTED) OUTPUT_DB=$@ \
+	$(call top_logged,9_final,env $(TOP_ENV) $(TOP_TREE_ENV) INPUT_DB=$(TOP_ECO) OUTPUT_DB=$@ \
 	    OUTPUT_DEF=$(TOP_FINAL_DEF) OUTPUT_NETLIST=$(TOP_FINAL_NETLIST) OUTPUT_SPEF=$(TOP_FINAL_SPEF) \
 	    $(PNR_RUN) $(TOP_FLOW)/final.tcl)
 	@cat $(TOP_BUILD)/reports/final_corners_*.rpt $(TOP_BUILD)/reports/final_skew.rpt
