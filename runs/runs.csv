@@ -51,5 +51,7 @@ stop-route-11,route,20.7,0.0,11.4,0,0,,b7e2be1
 top-route-07,route,41.2,0.0,10.1,0,0,3081.5,b7e2be1
 stop-signoff-06,signoff,20.7,0.0,11.4,0,0,4640.8,0bd7a93
 top-signoff-06,signoff,40.6,0.0,10.1,0,0,3081.5,0bd7a93
-checks-final,own checks (flat timing failed),-13.3,-98.5,31.0,,,,0bd7a93
+checks-top-route-07,own checks (flat timing failed),-13.3,-98.5,31.0,,,,0bd7a93
 top-route-08,route (eco),52.7,0.0,10.1,0,0,3081.5,12c318b
+top-signoff-07,signoff,52.8,0.0,10.1,0,0,3081.5,12c318b
+checks-final,own checks,29.9,0.0,10.1,,,,12c318b

@@ -25,8 +25,8 @@ snoop_ring,exceptions,14
 snoop_ring,hold_slack_ns,0.010109
 snoop_ring,max_delays_ns,11
 snoop_ring,period_ns,1
-snoop_ring,power_mw,105.243
-snoop_ring,setup_slack_ns,0.040639
+snoop_ring,power_mw,105.255
+snoop_ring,setup_slack_ns,0.052799
 snoop_ring,synth_cells,12723
 snoop_ring,timed_endpoints,27149
 snoop_ring,wire_length_um,211382

@@ -37,7 +37,8 @@ bench goals                             2,000 and 2,000 per 1,000 cycles,
 The flow's last report read +41.2 ps of setup and +10.1 ps of hold
 (top-route-07).
 
-The project's own checks then ran on the same netlists (``runs/checks-final.txt``).
+The project's own checks then ran on the same netlists (``runs/checks-final.txt``
+as of commit a170c1b, run checks-top-route-07 in the run table).
 All passed but flat timing, which times the stops as their netlists with
 their own parasitics instead of the tile's timing view::
 
@@ -52,7 +53,9 @@ passes placed for outputs that met hold only narrowly. Sign-off reads the
 same endpoint at +40.6 ps, because the tile's timing view gives a
 clock-to-output some 54 ps shorter than the tile's netlist with its
 parasitics does. At FF these outputs keep at least +51.1 ps of hold in flat
-timing. make signoff therefore ended with the flat-timing check failed.
+timing. make signoff therefore ended with the flat-timing check failed. The
+ECO stage of top-route-08 mended it, and top-signoff-07 signed off the
+result.
 
 The mutants that survive are the same five as in top-signoff-05, which the
 bench notes answer (Survivors of the earlier draws).
