@@ -11,11 +11,13 @@ layouts are given in the interface note. Here we list what the chip must
 provide and what it must keep to.
 
 Every figure names the run that made it. The layouts are those of
-stop-route-11 and top-route-07, and their sign-off runs are stop-signoff-06
-and top-signoff-06. A figure from an earlier run that no later run repeats
-keeps that run's name. The flow's last report reads output ports as sign-off
-does (correlation-01). Setup at SS reads +20.7 ps on the tile in both the
-flow and sign-off, and +41.2 against +40.6 ps on the top.
+stop-route-11 and top-route-08 (top-route-07 with an ECO that changed the
+threshold flavour of 1,164 hold cells), and their sign-off runs are
+stop-signoff-06 and top-signoff-07. Figures of top-signoff-06, the run of
+top-route-07, are given where the ECO left them unchanged. A figure from an
+earlier run that no later run repeats keeps that run's name. The flow's last
+report reads setup and hold as sign-off does, within 0.1 ps at both levels
+(correlation-01).
 
 Outline and pins
 ----------------
@@ -215,24 +217,23 @@ block before that edge.
 ============================================ =========== ===============
 Figure                                       Slack       Run
 ============================================ =========== ===============
-setup, ``func``, SS, registers and stop pins +52.8 ps    top-signoff-06
-hold, FF, whole top                          +10.1 ps    top-signoff-06
-output setup, ``func``, SS                   +40.6 ps    top-signoff-06
+setup, ``func``, SS, whole top              +52.8 ps    top-signoff-07
+hold, FF, whole top                          +10.1 ps    top-signoff-07
+output setup, ``func``, SS                   +52.8 ps    top-signoff-07
 output hold, ``func``, FF                    +78.5 ps    top-signoff-06
-``agt*`` outputs, SS, flat timing            -13.3 ps    checks-final
+``agt*`` outputs, SS, flat timing            +58.9 ps    checks-final
 ``rst_n`` recovery, SS                       +595 ps     top-signoff-06
 ============================================ =========== ===============
 
-The worst output in sign-off is ``agt5_snoop_data[171]``, which leaves a
-register of stop 5. The flat figure comes from timing the top with the stop
-netlists and both levels' parasitics in place of the tile's timing model, and
-it fails. Flat timing reads the same output at -13.3 ps, and three output
-groups of stop 5 miss setup at SS (``agt5_snoop_data``, ``agt5_cresp_data``
--5.9 ps and ``agt5_ocm_data`` -4.8 ps, 98.5 ps in total). The failing path
-passes the clamp and then three hold buffers (268 ps) before its port buffer.
-Every other agent output meets its budget in flat timing, and at FF the
-worst keeps +264.0 ps. In flat timing these outputs therefore leave the agent
-of stop 5 up to 13.3 ps less than its 450 ps at SS.
+The flat figure comes from timing the top with the stop netlists and both
+levels' parasitics in place of the tile's timing model. The tile's view
+gives a stop's clock-to-output about 54 ps shorter than its netlist does, so
+hold cells that the top placed behind a clamp first left agent outputs of
+stop 5 up to 13.3 ps short in flat timing (top-signoff-06). An ECO stage on
+the routed top gives every hold cell between a clamp and an agent output its
+LVT twin (top-route-08). Flat timing now reads the worst agent output,
+``agt5_snoop_data[171]``, at +58.9 ps at SS, and the agent outputs keep at
+least +51.1 ps of hold at FF (checks-final).
 
 Agent protocol
 --------------
@@ -586,11 +587,6 @@ Open items and known weaknesses
   tile at ``IFT_DEPTH`` = 48 is 117.7 x 58.9 um (top-route-07). Eight tiles
   and the top come to 229,771 cells after synthesis against the planned
   207,000 (stop-signoff-06, top-signoff-06).
-- Flat timing fails at SS on the agent outputs of stop 5, by up to 13.3 ps
-  and 98.5 ps in total (checks-final). Sign-off through the tile's timing
-  model reads the same worst output at +40.6 ps (top-signoff-06), 54 ps
-  more. The project's checks therefore fail, and ``make signoff`` ends with
-  an error after both sign-off runs have passed.
 - The in-flight table keeps no class field, which is a miss against the
   requirements' list of the table's contents. The agent receives the class
   with each snoop, and the specification gives the reason (Snoop delivery and

@@ -58,6 +58,7 @@ req_out_data[112]     8.9     38.2  +29.3
 presp_out_data[76]    9.1     39.8  +30.7
 presp_out_data[37]    9.6     42.3  +32.7
 ================== ====== ======== ======
+
 Tile, hold at FF (ps):
 
 ============================================================ ====== ======== ======
@@ -74,6 +75,7 @@ g_rail[1].u_rail.u_merge.stage_payload[8]$_SDFF_PP0_/SI         5.6      5.6   -
 g_rail[1].u_rail.u_launch.item_age[5][2]$_SDFFE_PP0P_/SI        5.8      5.8   +0.0
 g_rail[0].u_rail.u_table.search_above[39]$_SDFFE_PP0P_/SI       5.8      5.8   +0.0
 ============================================================ ====== ======== ======
+
 Top, setup at SS (ps):
 
 ======================================= ====== ======== ======
@@ -90,6 +92,7 @@ u_stop1/agt_req_data[184]                 49.2     48.6   -0.6
 u_stop3/agt_req_data[186]                 50.8     47.0   -3.7
 u_stop1/agt_req_data[182]                 53.0     55.0   +2.0
 ======================================= ====== ======== ======
+
 Top, hold at FF (ps):
 
 ==================================================== ====== ======== ======
@@ -131,6 +134,7 @@ req_out_data[49]      33.4     33.5   +0.1
 req_out_data[95]      33.5     33.6   +0.1
 req_out_data[20]      33.9     33.9   +0.1
 =================== ====== ======== ======
+
 Tile, hold at FF (ps):
 
 ============================================================== ====== ======== ======
@@ -147,6 +151,7 @@ g_rail[1].u_rail.u_table.g_entry[46].tag[0]$_SDFFE_PP0P_/SI      11.4     11.4  
 g_rail[1].u_rail.u_table.g_entry[0].tag[3]$_SDFFE_PP0P_/SI       11.5     11.4   -0.0
 g_rail[0].u_rail.u_table.g_entry[44].orig[0]$_SDFFE_PP0P_/SI     11.6     11.6   +0.0
 ============================================================== ====== ======== ======
+
 Top, setup at SS (ps):
 
 ======================================= ====== ======== ======
@@ -163,6 +168,7 @@ u_agent_port4/req_data[16]$_SDFF_PP0_/D   55.2     55.1   -0.0
 agt2_snoop_data[135]                      55.2     53.4   -1.9
 u_agent_port4/req_data[6]$_SDFF_PP0_/D    55.2     55.2   -0.0
 ======================================= ====== ======== ======
+
 Top, hold at FF (ps):
 
 =================================================== ====== ======== ======
@@ -182,5 +188,80 @@ u_agent_port2/req_data[4]$_SDFF_PP0_/D                12.0     12.8   +0.8
 
 The largest difference is now 0.1 ps on the tile and 1.9 ps on the top (two
 agent snoop outputs, whose reference register in the flow is a different
-one at the mean than sign-off's). The whole sign-off runs of the final
-layouts repeat the table (their records).
+one at the mean than sign-off's). The final layouts are compared below.
+
+Final layouts: stop-route-11 against stop-signoff-06, top-route-08 against top-signoff-07
+------------------------------------------------------------------------------------------
+
+The same comparison on the final layouts, from the parasitics of their whole
+sign-off runs (``make correlate`` gives it from the last runs):
+
+Tile, setup at SS (ps):
+
+=================== ====== ======== ======
+Endpoint              Flow Sign-off   Diff
+=================== ====== ======== ======
+req_out_data[221]     20.7     20.7   -0.0
+req_out_data[220]     20.9     20.9   -0.0
+req_out_outcome[12]   21.4     21.4   +0.0
+req_out_data[139]     22.1     22.0   -0.1
+req_out_data[96]      23.6     23.5   -0.0
+req_out_data[164]     23.8     23.6   -0.1
+req_out_data[51]      24.8     24.8   -0.1
+req_out_data[112]     25.9     25.9   -0.1
+req_out_valid[1]      26.1     26.1   +0.0
+req_out_data[7]       26.8     26.7   -0.1
+=================== ====== ======== ======
+
+Tile, hold at FF (ps):
+
+============================================================== ====== ======== ======
+Endpoint                                                         Flow Sign-off   Diff
+============================================================== ====== ======== ======
+g_rail[1].u_rail.u_insert.req_out_data[35]$_SDFF_PP0_/SI         11.4     11.4   +0.0
+g_rail[1].u_rail.u_insert.u_queue.store[2][75]$_SDFFE_PP0P_/SI   11.7     11.7   -0.1
+g_rail[0].u_rail.u_table.g_entry[30].tag[0]$_SDFFE_PP0P_/SI      11.9     11.9   +0.0
+g_rail[0].u_rail.u_insert.u_queue.store[1][63]$_SDFFE_PP0P_/SI   11.9     11.9   -0.0
+g_rail[0].u_rail.u_insert.u_queue.store[3][99]$_SDFFE_PP0P_/SI   12.0     12.0   +0.0
+g_rail[0].u_rail.u_insert.u_queue.store[3][96]$_SDFFE_PP0P_/SI   12.0     12.0   +0.0
+g_rail[0].u_rail.u_resolve.agt_cresp_data[5]$_SDFFE_PP0P_/SI     12.1     12.1   +0.0
+g_rail[1].u_rail.u_snoop.agt_snoop_data[77]$_SDFFE_PP0P_/SI      12.2     12.2   +0.0
+g_rail[1].u_rail.u_records.record_tag[9][4]$_SDFFE_PP0P_/SI      12.2     12.2   +0.0
+g_rail[0].u_rail.u_insert.u_queue.store[3][59]$_SDFFE_PP0P_/SI   12.2     12.2   -0.0
+============================================================== ====== ======== ======
+
+Top, setup at SS (ps):
+
+=========================== ====== ======== ======
+Endpoint                      Flow Sign-off   Diff
+=========================== ====== ======== ======
+u_stop3/agt_req_data[177]     52.7     52.8   +0.1
+u_stop6/agt_lresp_handle[0]   58.9     58.9   +0.0
+u_stop1/agt_lresp_handle[1]   59.7     59.6   -0.0
+u_stop2/agt_req_data[178]     60.0     59.9   -0.1
+u_stop6/agt_lresp_handle[1]   61.0     61.0   -0.0
+u_stop2/agt_lresp_handle[0]   61.4     61.3   -0.0
+u_stop3/agt_lresp_handle[1]   61.8     61.9   +0.1
+u_stop1/agt_lresp_handle[0]   61.8     61.8   -0.0
+u_stop3/agt_req_data[133]     63.0     62.9   -0.0
+u_stop5/agt_lresp_handle[1]   63.7     63.6   -0.1
+=========================== ====== ======== ======
+
+Top, hold at FF (ps):
+
+==================================================== ====== ======== ======
+Endpoint                                               Flow Sign-off   Diff
+==================================================== ====== ======== ======
+u_agent_port7/req_data[134]$_SDFF_PP0_/SI              10.1     10.1   -0.0
+u_agent_port7/req_data[130]$_SDFF_PP0_/SI              11.3     11.3   -0.0
+u_ring_status/snap_ce_count[126]$_SDFFE_PP0P_/SI       11.7     11.7   -0.0
+u_agent_port3/req_data[12]$_SDFF_PP0_/SI               11.8     11.8   +0.0
+u_agent_port0/lresp_handle[3]$_SDFF_PP0_/SI            11.9     11.9   +0.0
+u_agent_port0/lresp_handle[1]$_SDFF_PP0_/SI            12.2     12.2   +0.0
+u_agent_port3/req_data[74]$_SDFF_PP0_/SI               12.2     12.2   -0.0
+u_agent_port2/req_data[66]$_SDFF_PP0_/SI               12.2     12.3   +0.0
+u_iso_control0/port_occupied_seen$_SDFF_PP1_/SI        12.4     12.4   +0.0
+u_ring_status/gen_stop[2].ce_total[13]$_SDFF_PP0_/SI   12.4     12.4   +0.0
+==================================================== ====== ======== ======
+
+The largest difference is 0.1 ps at both levels.

@@ -17,7 +17,7 @@ windows of seeds 6 to 11 were cut and the runs stopped before judging, and
 seeds 7, 8 and 10, which cover those five, ran in full.
 
 ========================== ======= ========= ========================================
-Run                        Windows All so far Markers judged (stock rules not judged)
+Run                        Windows In all     Markers judged (stock rules not judged)
 ========================== ======= ========= ========================================
 stop-signoff-06 (default)  36      36        0 (21,028 in 10 stock rules)
 seed 1                     36      52        0 (21,381)
@@ -36,10 +36,19 @@ Top
 ---
 
 ========================== ======= ========= ========================================
-Run                        Windows All so far Markers judged (stock rules not judged)
+Run                        Windows In all     Markers judged (stock rules not judged)
 ========================== ======= ========= ========================================
 top-signoff-06 (default)   150     150       0 (245,842 in 18 stock rules)
-seed 1                     150     229       0 (238,982)
+seed 1, top-route-07       150     229       0 (238,982)
+top-signoff-07 (default)   150     229       0 (245,842), the same windows as
+                                             top-signoff-06, on top-route-08
 ========================== ======= ========= ========================================
 
-Seeds 2 to 4 were running when this was written, at two cores each.
+Seeds 2 to 4 ran side by side on top-route-07 at two cores each and were
+stopped after about 70 of their 150 windows, once the ECO of top-route-08
+had changed the layout. The ECO changed only the threshold flavour of 1,164
+hold cells, which keep their outline, pins and wires, so the windows judged
+on top-route-07 hold the same metal as on top-route-08, but their cells'
+implant layers differ. The top therefore has 229 of its 750 windows judged,
+150 of them on the final layout, and the four further draws that were
+planned were not finished.
