@@ -217,7 +217,7 @@ block before that edge.
 ============================================ =========== ===============
 Figure                                       Slack       Run
 ============================================ =========== ===============
-setup, ``func``, SS, whole top              +52.8 ps    top-signoff-07
+setup, ``func``, SS, whole top               +52.8 ps    top-signoff-07
 hold, FF, whole top                          +10.1 ps    top-signoff-07
 output setup, ``func``, SS                   +52.8 ps    top-signoff-07
 output hold, ``func``, FF                    +78.5 ps    top-signoff-06
