@@ -219,10 +219,10 @@ Figure                                       Slack       Run
 ============================================ =========== ===============
 setup, ``func``, SS, whole top               +52.8 ps    top-signoff-07
 hold, FF, whole top                          +10.1 ps    top-signoff-07
-output setup, ``func``, SS                   +52.8 ps    top-signoff-07
-output hold, ``func``, FF                    +78.5 ps    top-signoff-06
+output setup, ``func``, SS                   +73.7 ps    top-signoff-07
+output hold, ``func``, FF                    +78.5 ps    top-signoff-07
 ``agt*`` outputs, SS, flat timing            +58.9 ps    checks-final
-``rst_n`` recovery, SS                       +595 ps     top-signoff-06
+``rst_n`` recovery, SS                       +595 ps     top-signoff-07
 ============================================ =========== ===============
 
 The flat figure comes from timing the top with the stop netlists and both
