@@ -166,17 +166,19 @@ estimate_bad_def      a DEF with a cell that the kit lacks                     t
 Results
 -------
 
-The last run used the routed top of top-route-04 and the routed stop of
-stop-route-07 on the default inputs above, with the placed DEFs of both levels
-(``runs/checks-final.txt``). Every check passed and every bad case was refused
-(``make checks``, 5 minutes on four threads).
+The last run used the routed top of top-route-08 and the routed stop of
+stop-route-11 on the default inputs above, with the placed DEFs of both
+levels (``runs/checks-final.txt``, run checks-final). Every check passed and
+every bad case was refused (``make checks``, 9 minutes on four threads). The
+run before it, on top-route-07, failed flat timing on stop 5's agent outputs
+(top-signoff-06), which the ECO of top-route-08 mended.
 
 ========================= ===========================================================
 Check                     Result
 ========================= ===========================================================
 clamps, ring nets         2,752 of the 5,176 stop output bits, all without a top cell
 clamps, outputs           2,424 clamped outputs, each entering only its own wrappers
-clamps, enables           2,424 nets leave the wrappers, all held by the enable and
+clamps, enables           2,427 nets leave the wrappers, all held by the enable and
                           released in test mode, and each stop is isolated by its
                           own ``u_iso_controlN`` register
 power cycle               pass, 2,196 cycles with every stop output unknown, with
@@ -185,32 +187,33 @@ reset                     pass, no unknown control output after reset
 scan, stop                4 chains of 1,309, 1,309, 1,309 and 1,306 flops, all pass
 scan, top                 34 chains and 44,980 scan flops, all pass, with chain 32
                           of 2,663 and chain 33 of 453 flops
-stop utilization          61.98% at sizing, 67.0% placed, 69.8% routed
-SLVT share                15.4% in the stop, 0% in the top
-channels                  2.214 um between stops in both rows, U-turns 9.342 um
-                          (west) and 9.288 um (east)
+stop utilization          62.00% at sizing, 66.9% placed, 71.2% routed
+SLVT share                16.0% in the stop, 0% in the top
+channels                  2.376 um between stops in both rows, U-turns 9.072 um
+                          (west) and 9.018 um (east)
 layers                    signals up to M6 in the stop and M7 in the top, M8 and
                           M9 with VDD, VDD_RING and VSS only
 flat timing               pass in all four sessions, below
 ========================= ===========================================================
 
-Flat timing in func, worst slack in ps. In shift the whole design has 466.3
-ps of setup at SS and 4.8 ps of hold at FF.
+Flat timing in func, worst slack in ps. In shift the whole design has 455.1
+ps of setup at SS and 10.1 ps of hold at FF.
 
 =========================== ========= ======== ========= ========
 Group                       setup SS  hold SS  setup FF  hold FF
 =========================== ========= ======== ========= ========
-whole design                40.4      17.5     281.7     4.8
-12 hops in the rows         189.3     74.6     522.8     39.1
-4 U-turns                   168.0     107.8    497.1     59.2
-stop outputs into the top   67.9      89.5     360.0     46.6
-top into stop inputs        40.4      70.5     453.8     18.6
-2,337 ``agt*`` outputs      59.7               281.7
+whole design                29.9      31.0     272.2     10.1
+12 hops in the rows         163.3     77.2     516.9     32.3
+4 U-turns                   153.7     129.6    497.5     72.5
+stop outputs into the top   58.9      115.3    288.7     51.1
+top into stop inputs        52.2      55.5     448.6     12.8
+2,337 ``agt*`` outputs      29.9               272.2
 =========================== ========= ======== ========= ========
 
-The worst setup path of the whole design at SS runs from an agent-port data
-register of stop 2 into the stop, and the worst hold path at FF lies inside a
-stop, on a scan input.
+The worst setup path of the whole design at SS runs from the isolation
+register of stop 7 through its clamp to ``agt7_ocm_data[21]``, and the worst
+hold path at FF runs between two agent-port data registers of stop 7's port,
+on a scan input.
 
 Limits
 ------
