@@ -16,13 +16,17 @@ def judged(folder, columns, rows, width, height):
         layout = db.Layout()
         layout.read(name)
         top = layout.top_cell()
-        layers = [index for index in layout.layer_indexes()
-                  if layout.get_info(index).layer in (1, 2) and not top.shapes(index).is_empty()]
-        if not layers:
-            sys.exit(f'drc_windows: {name} has no active or fin shapes')
-        box = db.Region(top.shapes(layers[0])).bbox().to_dtype(layout.dbu)
-        x = (box.left + box.right) / 2
-        y = (box.bottom + box.top) / 2
+        centres = []
+        for index in layout.layer_indexes():
+            if top.shapes(index).is_empty():
+                continue
+            box = db.Region(top.shapes(index)).bbox().to_dtype(layout.dbu)
+            if box.width() < width / 2 and box.height() < height / 2:
+                centres.append(((box.left + box.right) / 2, (box.bottom + box.top) / 2))
+        if not centres:
+            sys.exit(f'drc_windows: {name} has no shapes inside one window')
+        x = sorted(c[0] for c in centres)[len(centres) // 2]
+        y = sorted(c[1] for c in centres)[len(centres) // 2]
         cells.add((int(x * columns / width), int(y * rows / height)))
     return cells
 

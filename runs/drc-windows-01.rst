@@ -40,15 +40,15 @@ Run                        Windows In all     Markers judged (stock rules not ju
 ========================== ======= ========= ========================================
 top-signoff-06 (default)   150     150       0 (245,842 in 18 stock rules)
 seed 1, top-route-07       150     229       0 (238,982)
-top-signoff-07 (default)   150     229       0 (245,842), the same windows as
-                                             top-signoff-06, on top-route-08
+top-signoff-07 (default)   150     150       0 (245,842), on top-route-08
+seed 1, top-route-08       150     about 230 0 (238,982), on top-route-08
 ========================== ======= ========= ========================================
 
-Seeds 2 to 4 ran side by side on top-route-07 at two cores each and were
-stopped after about 70 of their 150 windows, once the ECO of top-route-08
-had changed the layout. The ECO changed only the threshold flavour of 1,164
-hold cells, which keep their outline, pins and wires, so the windows judged
-on top-route-07 hold the same metal as on top-route-08, but their cells'
-implant layers differ. The top therefore has 229 of its 750 windows judged,
-150 of them on the final layout, and the four further draws that were
-planned were not finished.
+Seeds 2 to 4 first ran side by side on top-route-07 and were stopped after
+about 70 of their 150 windows, once the ECO of top-route-08 had changed the
+threshold flavour of 1,164 hold cells. Seed 1 then ran again on top-route-08,
+so the final layout has its default draw and seed 1 judged: about 230 of its
+750 windows. The helper places a window by the shapes it holds, and two
+windows of seed 1 fell into a grid cell that another window already held, so
+the count may be short by two. The four further draws that were planned
+were not finished.

@@ -55,3 +55,5 @@ checks-top-route-07,own checks (flat timing failed),-13.3,-98.5,31.0,,,,0bd7a93
 top-route-08,route (eco),52.7,0.0,10.1,0,0,3081.5,12c318b
 top-signoff-07,signoff,52.8,0.0,10.1,0,0,3081.5,12c318b
 checks-final,own checks,29.9,0.0,10.1,,,,12c318b
+stop-release-01,signoff --release,20.7,0.0,11.4,0,0,4640.8,1cf7d9a
+top-release-01,signoff --release,52.8,0.0,10.1,0,0,3081.5,1cf7d9a
