@@ -73,7 +73,7 @@ STOP_BENCH_RTL := $(wildcard tb/cells/*.v) rtl/clock_gate.v rtl/secded_enc.v rtl
             rtl/stop_merge.v rtl/stop_resolve.v rtl/stop_rail.v rtl/ring_stop.v
 STOP_BENCH_FILES := tb/ring_model.sv tb/stop_neighbours.sv tb/ring_stop_tb.sv
 STOP_BENCH_RUNS ?= latency random random-seed2 outcome_parity saturate disabled reserve_release presp_reserve records \
-             outcome_queue late_answer table_max errors
+             outcome_queue late_answer table_max errors reserve_legal
 
 .PHONY: bench-stop
 

@@ -1632,6 +1632,52 @@ module ring_stop_tb;
     wait_cycles(2000);
   endtask
 
+  // Request-rail reservation with neighbours that keep the insertion rules. Stops
+  // with nothing outstanding borrow the home slot of the stop under test on three
+  // laps in a row while its second request waits at the head, and all the other
+  // slots pass it full on the lap in which it may borrow. In the first round the
+  // reserved slot comes back and is taken, in the second the head borrows a slot
+  // freed after the reservation and the reservation is released unused.
+  task automatic run_reserve_legal();
+    start(4);
+    for (int round = 0; round < 2; round++) begin
+      int h = cyc + 24;
+
+      // h is a cycle in which every stop inserts into its home slot
+      h += (7 - h % 8 + 8) % 8;
+      for (int r = 0; r < 2; r++) begin
+        // first own request borrows a free slot, the second waits from cycle h
+        chk[r].queue_own(h - 2);
+        chk[r].queue_own(h - 1);
+
+        // borrowers of the home slot of the stop under test, one lap each
+        void'(nb[r].new_request((stop_id + 2) % 8, h - 6));
+        void'(nb[r].new_request((stop_id + 3) % 8, h + 3));
+        void'(nb[r].new_request((stop_id + 4) % 8, h + 12));
+
+        // the next stop fills the slot of the third borrower, which stays idle
+        void'(nb[r].new_request((stop_id + 1) % 8, h + 5));
+
+        // home slots full on the next two laps
+        for (int k = 1; k < 8; k++) begin
+          if (k != 4)
+            void'(nb[r].new_request((stop_id + k) % 8, h + 8));
+          if (round == 0 || k < 5)
+            void'(nb[r].new_request((stop_id + k) % 8, h + 16));
+        end
+      end
+      wait_cycles(h + 150 - cyc);
+    end
+
+    // the traffic is fixed, so each round must reserve exactly once
+    for (int r = 0; r < 2; r++)
+      if (chk[r].req_reserve_set != 2 || chk[r].req_reserve_taken != 1 || chk[r].req_reserve_released != 1) begin
+        $display("BENCH FAIL rail %0d: home slot reserved %0d times, taken %0d, released %0d, expected 2, 1 and 1", r,
+                 chk[r].req_reserve_set, chk[r].req_reserve_taken, chk[r].req_reserve_released);
+        chk[r].errors++;
+      end
+  endtask
+
   task automatic report(string what, int r0, int r1);
     $display("reached %s %0d %0d (rail 0, rail 1)", what, r0, r1);
   endtask
@@ -1654,6 +1700,7 @@ module ring_stop_tb;
       "table_max": run_table_max();
       "errors": run_errors();
       "outcome_parity": run_outcome_parity();
+      "reserve_legal": run_reserve_legal();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $error("unknown test");
