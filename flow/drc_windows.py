@@ -1,6 +1,7 @@
 import argparse
 import glob
 import sys
+from concurrent.futures import ProcessPoolExecutor
 
 import klayout.db as db
 
@@ -40,12 +41,15 @@ def judged(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--windows', type=int, required=True, help="windows of 10 um on the die")
+    parser.add_argument('--jobs', type=int, default=1)
     parser.add_argument('folders', nargs='+', help="sign-off drc folders, one a seed")
     args = parser.parse_args()
 
+    with ProcessPoolExecutor(args.jobs) as pool:
+        results = list(pool.map(judged, args.folders))
+
     union = set()
-    for folder in args.folders:
-        windows, files = judged(folder)
+    for folder, (windows, files) in zip(args.folders, results):
         if len(windows) != files:
             sys.exit(f'drc_windows: {folder} holds {files} windows but {len(windows)} distinct ones')
         new = len(windows - union)
