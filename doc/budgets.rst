@@ -11,7 +11,7 @@ holds.
 Size
 ----
 
-We size the core from the synthesized cell area, with every flop counted as
+The core is sized from the synthesized cell area, with every flop counted as
 its scan twin, since the scan stage swaps all of them (an SDFHx1 is 0.073 um2
 larger than a DFFHQNx1). The die, not the core, has the tile's 2:1 aspect,
 because the die is what the top places. With core area *T*, core width *w*,
@@ -91,7 +91,7 @@ Ring hops
 ~~~~~~~~~
 
 A hop runs from a slot register in one stop to a register in the next, across
-a channel with no cell of the top in it. We split the 970 ps three ways.
+a channel with no cell of the top in it. The 970 ps are split three ways.
 
 - The sending stop gets 150 ps for clock to output: the flop, the inverter
   that its QN-only output needs, and a port buffer strong enough for the
@@ -112,7 +112,7 @@ Agent side
 
 Agent inputs come from the top's agent-port registers in the strip next to
 the stop. A register's clock to output at SS is about 70 ps and the strip wire
-a few microns, so we give them 150 ps and the stop keeps 820 ps.
+a few microns, so they get 150 ps and the stop keeps 820 ps.
 
 Agent outputs leave the block through a clamp and a buffer in the top, within
 1000 - 450 - 30 = 520 ps of the mean clock arrival. The stop takes 250 ps of
@@ -164,7 +164,7 @@ Power grid
 ----------
 
 The tile's share of the static drop is 0.4% of the supply, 2.8 mV at 0.7 V.
-We estimate 15 mW at the workload, about 21 mA on VDD_RING, most of it in the
+The estimate is 15 mW at the workload, about 21 mA on VDD_RING, most of it in the
 clock of 5,233 flops. The grid has M1 and M2 rails under every row, M5 straps
 and M6 straps, both at a 5.4 um pitch, and the M6 straps are the tile's supply
 pins.
@@ -177,7 +177,7 @@ pins.
 - M5 straps. Each collects about 18 uA per um and is fed by M6 straps 5.4 um
   apart, about 0.3 mV.
 
-The sum, about 1 mV, leaves room for a power figure twice our estimate. The
+The sum, about 1 mV, leaves room for a power figure twice the estimate. The
 straps take 4% of the M5 tracks and 11% of the M6 tracks. The routed tile
 draws 12.2 mW at the workload and drops 1.86 mV (0.27%) on VDD_RING and
 2.32 mV (0.33%) on VSS (stop-signoff-06), within its share but above this

@@ -3,7 +3,7 @@ Project checks
 
 The sign-off command judges most of the ring, but it does not look at power
 domains, scan chains, flat timing across the two levels or the floorplan
-targets of the specification. We cover these with six checks of our own,
+targets of the specification. Six checks of the project's own cover these,
 which read the files that the flows of both levels write and never start a
 flow. They run from ``make checks`` (the fragment ``checks/checks.mk``)
 outside CI, and each one also runs its bad case from ``tests/cases`` and

@@ -66,7 +66,7 @@ can therefore land on its M4 tracks only every 2.16 um in y and on its M5
 tracks every 0.432 um in x. R180 moves the pins by part of a track against
 R0, so the script searches each row apart and takes the nearest legal place.
 
-The stop plus the 2.16 um channel that we ask for is 119.880 um, which is not
+The stop plus the 2.16 um channel that the floorplan asks for is 119.880 um, which is not
 a whole number of track periods, and the stops after the first in a row would
 then miss their tracks. The script rounds the row pitch up to 278 periods
 (120.096 um), so the channel in a row is 2.376 um. At this stop width the

@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-We hand the snoop ring to the chip as one hard block, ``snoop_ring``. It
+The snoop ring goes to the chip as one hard block, ``snoop_ring``. It
 contains eight hardened ``ring_stop`` tiles on the switched supply VDD_RING
 and its own logic on VDD: the agent-port registers, the isolation clamps, the
 APB register block, the power sequencer, the configuration shadows, the reset
 pipeline and the clock root. Each agent connects only to the ports of its own
 stop, and the ring needs nothing else from the agents. Port and register
-layouts are given in the interface note. Here we list what the chip must
+layouts are given in the interface note. This note lists what the chip must
 provide and what it must keep to.
 
 Every figure names the run that made it. The layouts are those of
@@ -124,7 +124,7 @@ Clock    ``func``     ``shift``    Relation
                                    phase with it in ``shift``
 ======== ============ ============ ===========================================
 
-We time both clocks with 30 ps of setup and 10 ps of hold uncertainty in
+Both clocks are timed with 30 ps of setup and 10 ps of hold uncertainty in
 both modes. The clock enters on the west edge at the spine. The tree starts
 from one root buffer in the ``spine_root`` box at the centre of the spine
 (x 245.6 to 250.6 um, y 66.42 to 77.22 um in top-route-07), beside the eight
@@ -441,7 +441,7 @@ high, so that shifting the sequencer cannot drop the ring supply.
 Bumps
 ~~~~~
 
-Our drop analysis assumes a bump array of 10 columns and 3 rows at a 50 um
+The drop analysis assumes a bump array of 10 columns and 3 rows at a 50 um
 pitch with 16 um pads, centred on the die (top-route-07). The bump in column
 *i* and row *j* is on VDD_RING, VDD or VSS for (*i* + *j*) mod 3 = 0, 1 or 2,
 so each net has 10 bumps. The chip's bump map must put a bump of the same net

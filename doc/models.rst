@@ -217,7 +217,7 @@ Constant changed         Model      Failure                                     
 Rules for the specification
 ---------------------------
 
-We had to decide the points below to make the models pass. The models were
+The points below had to be decided to make the models pass. The models were
 written beside the RTL, not ahead of it. The first revision of the RTL
 followed only part of them; this revision follows all that concern the block:
 
@@ -318,7 +318,7 @@ A request valid at stop O's input in cycle n is inserted in cycle n+1, sits in
 the slot register of stop O+k in cycle n+1+k and is captured by the last
 snooper O+7 in cycle n+8. A snoop that reaches a stop in cycle t is valid at
 that stop's output in cycle t+1. The combined response is valid at O's output
-in cycle n+28. We take the outcome to enter the side band at O in cycle n+28,
+in cycle n+28. The outcome is taken to enter the side band at O in cycle n+28,
 so that it reaches O+k in cycle n+28+k and is back at O in cycle n+36. Claims
 follow the interface note: crossing if the own request was inserted less than
 8 cycles before the snoop reached the stop, win otherwise.

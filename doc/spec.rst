@@ -16,7 +16,7 @@ how it is built.
 Levels
 ------
 
-We build the ring at two levels. The stop is hardened once and placed eight
+The ring is built at two levels. The stop is hardened once and placed eight
 times.
 
 ============== ======== ====== ================================================
@@ -31,7 +31,7 @@ Level          Supply   Copies Contents
 ============== ======== ====== ================================================
 
 ``IFT_DEPTH``, the number of in-flight entries per rail, sets the size of the
-stop. It must be a multiple of 8 (see Request rail). We build it at 48,
+stop. It must be a multiple of 8 (see Request rail). It is set to 48,
 which brought eight stops and the top nearest the planned 207,000 cells at
 the first synthesis (24,391 a stop and 12,361 of the top's own, 207,500 in
 all, runs/first-synthesis.rst). Values below 40 lose throughput (see Sizes
@@ -131,7 +131,7 @@ and the slots move on by one stop each cycle.
   rails). A stop released from its outstanding limit takes a run of empty
   slots, the slots it frees later pass it while it is blocked again, and the
   next stop downstream takes the whole run. With the limit above, every start
-  pattern that we simulated reached one request per cycle per rail. The cost
+  pattern that was simulated reached one request per cycle per rail. The cost
   is a wait of up to 7 cycles for the home slot when a stop already has
   requests outstanding, so such a request can take up to 35 cycles.
 - **Removal.** The last snooper removes the request. It is the stop just
@@ -644,10 +644,10 @@ Sizes and margins
 Stop outline
 ~~~~~~~~~~~~
 
-We expect about 3,700 flops per stop. Of these about 1,900 are in the
+The estimate is about 3,700 flops per stop. Of these about 1,900 are in the
 tables, 830 in the injection queues and 700 in the ring and delivery
 registers. The records, combined-response queues and control take the rest.
-As scan flops of 0.36 um2 they alone take about 1,350 um2. We plan with
+As scan flops of 0.36 um2 they alone take about 1,350 um2. The plan counts
 2,800 um2 of cells, and the first synthesis replaces that figure in the row
 marked below.
 
@@ -697,7 +697,7 @@ spine                             12 um      logic and stop-side wiring
 Each stop's share of a strip holds 246 input registers, 246 input buffers and
 290 clamps with their output buffers, about 165 um2 of cells. At 30% density,
 which leaves room for hold buffers and for the 538 port wires crossing it,
-that is 550 um2, or 5.8 um under a 95 um stop, which we round to 6 um. The
+that is 550 um2, or 5.8 um under a 95 um stop, rounded to 6 um. The
 spine holds about 850 flops with their logic, some 600 um2 of cells, which at
 40% over the 390 um between the U-turn channels takes 4 um. Another 8 um
 carries the stop-side signals that run to the centre from the four stops on
@@ -739,7 +739,7 @@ IFT_DEPTH     N_OUT   8 x N_OUT      Margin over 27  Cycle model
 ============= ======= ============== =============== ==========================
 
 At 32 the outstanding limit binds before the rails are full. Both 40 and 48
-reach full rate, and we build 48 for the cell count.
+reach full rate, and 48 is built for the cell count.
 The cycle model started its agents at different times, the case that first
 lost throughput, and reached full rate only once the originator could reuse
 the partial-response slot that it frees. The sustained workload starts its
@@ -751,7 +751,7 @@ IR drop
 The limit is 3% at 1.25 times the peak workload. The peak workload, all stops
 injecting on both rails each cycle, is what the sustained workload runs, and
 drop scales with current, so the limit is 3% / 1.25 = 2.4% at the workload.
-The drops of the two levels add on VDD_RING, so we give 2.0% to the top (its
+The drops of the two levels add on VDD_RING, so 2.0% goes to the top (its
 mesh, for both supplies) and 0.4% to the stop (its grid).
 
 Scan chains

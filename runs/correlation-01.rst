@@ -3,9 +3,9 @@ correlation-01: the flow's last report against sign-off
 
 The flow's final report read the tile's ring outputs about 30 ps worse than
 sign-off (stop-route-07 +5.0 ps against stop-signoff-04 +31.8 ps), so a path
-judged in the flow could not be trusted to the picosecond at sign-off. We
-timed the same endpoints in both readings, one corner a session, and took
-the differences apart.
+judged in the flow could not be trusted to the picosecond at sign-off. The
+same endpoints were timed in both readings, one corner a session, and the
+differences were taken apart.
 
 Causes
 ------

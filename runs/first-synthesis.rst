@@ -1,7 +1,7 @@
 First synthesis and the choice of IFT_DEPTH
 ===========================================
 
-We synthesized ``ring_stop`` alone at IFT_DEPTH 40 and 48, and the top with
+``ring_stop`` was synthesized alone at IFT_DEPTH 40 and 48, and the top with
 the stops as black boxes, at the SS corner (RVT, 1000 ps clock), before scan,
 buffering and the clock tree. Registers were kept as written.
 
@@ -13,8 +13,8 @@ Level          IFT_DEPTH  Cells      Registers  Area (um2)   Clock gates
 ``snoop_ring`` (own)      12,361     3,089      --           8
 ============== ========== ========== ========== ============ =============
 
-Eight stops and the top come to 186,600 cells at 40 and 207,500 at 48, so we
-set IFT_DEPTH to 48 (``N_OUT`` = 6). The round trip then has 8 x 6 = 48
+Eight stops and the top come to 186,600 cells at 40 and 207,500 at 48, so
+IFT_DEPTH was set to 48 (``N_OUT`` = 6). The round trip then has 8 x 6 = 48
 cycles against an uncontended 28, which also leaves the most margin for the
 staggered-start workload.
 

@@ -18,8 +18,8 @@ ring outputs up to 22 ps less (stop-cts-01). Holding the port nets did not
 stop repair from sizing the port buffers, but it started the repair from
 another place, which this time left the outputs short.
 
-We raised the setup margin of the repair behind the tree from 10 to 25 ps and
-that on the global routes from 5 to 20 ps (``CTS_SETUP_MARGIN`` and
+The setup margin of the repair behind the tree was raised from 10 to 25 ps
+and that on the global routes from 5 to 20 ps (``CTS_SETUP_MARGIN`` and
 ``GRT_SETUP_MARGIN`` in ``flow/ring_stop/config.mk``). Repair then sized the
 output paths up and the final report met setup (stop-route-03), with 3 um2
 less design area than stop-route-01.

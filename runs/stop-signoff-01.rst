@@ -37,7 +37,7 @@ worst inner column        2.30 mV      2.26 mV      2.80 mV
 east edge, 110 to 116 um  2.53 mV      4.48 mV      2.80 mV
 ========================= ============ ============ ============
 
-We added one M5 strap of the short net 0.3 um inside each edge (``EDGE
+One M5 strap of the short net was added 0.3 um inside each edge (``EDGE
 STRAPS`` in ``flow/ring_stop/pdn.tcl``). The placement and the tree came out
 the same, since M5 does not block cells (stop-signoff-02).
 

@@ -51,6 +51,6 @@ run used the bench of commit 7bff324; the conflict run gained two cases
 afterwards (commit 165b6d0), which the top's sign-off ran.
 
 The survivors include two in the own-request records' close and free logic.
-No run fills more than 9 of a rail's 12 records, and we did not establish
+No run fills more than 9 of a rail's 12 records, and it was not established
 which record each of these mutants touches. The run was recorded, so
 ``runs/signoff.csv`` holds its figures.

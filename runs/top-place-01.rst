@@ -12,7 +12,7 @@ the core's site grid. The spine fences of stop N and stop 7-N, each drawn
 under its own stop's spine pins, overlapped, and the legalizer gave the common
 area to one of them only.
 
-We now round the first stop's x to the site grid before the track search, so
+The first stop's x is now rounded to the site grid before the track search, so
 every stop and every spine row lies on the placement grid, and one spine
 column serves each pair of stops N and 7-N, cut back where it would reach into
 the middle boxes. Placement then completed (top-place-02).

@@ -1,9 +1,9 @@
 top-place-08: the stop's first placed tile
 ==========================================
 
-We wrote an abstract and a slow-corner timing view from the stop's first
-placed tile (110.322 x 55.08 um, estimated wires, ideal clocks) and ran the
-same top flow on them. The die grew to 465.9 x 133.9 um. Setup missed in func
+An abstract and a slow-corner timing view were written from the stop's first
+placed tile (110.322 x 55.08 um, estimated wires, ideal clocks), and the
+same top flow ran on them. The die grew to 465.9 x 133.9 um. Setup missed in func
 at SS on 927 endpoints. Of these, 920 are agent outputs, all through the
 clamp enable::
 

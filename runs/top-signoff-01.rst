@@ -1,7 +1,7 @@
 top-signoff-01: partial sign-off and a DRC pass
 ================================================
 
-Between layouts we ran the timing and layout checks, then crossings and the
+Between layouts the timing and layout checks ran, then crossings and the
 constraint checks, and then DRC alone, each with its own ``--out`` (the
 database before the change below)::
 

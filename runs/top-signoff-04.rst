@@ -12,7 +12,7 @@ final floorplan's bumps::
 
 It was stopped before DRC and the mutants, because CI on the same bench had
 caught only 25 of the top's 30 drawn mutants (83%, at least 85%). Of the five
-survivors in the all-mutants draw, we traced 26, 28 and 30 in the mutated
+survivors in the all-mutants draw, 26, 28 and 30 were traced in the mutated
 netlist and judged 3 and 6 from the RTL alone:
 
 =========== ======================================================== ==========================
