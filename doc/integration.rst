@@ -551,7 +551,14 @@ Hand-off views
 ``make handoff`` builds the hand-off folder from the final databases of both
 levels, and ``make views`` copies its text views into ``views/``, where they
 are committed. The folder's manifest (``MANIFEST.txt``) gives the size,
-SHA-256, run, commit and command of every file.
+SHA-256, run, commit and command of every file. The committed manifest comes
+from a clean checkout of release 1.0 (commit 1cf7d9a, run
+handoff-20261221T0946Z), so no entry is marked ``-dirty``; the text views it
+lists are equal, byte for byte, to those committed with the release. The GDS
+and SPEF files carry the time at which they were written (the GDS library
+dates and the SPEF ``*DATE`` line), so their checksums change from one build
+to the next while their sizes and contents do not; the final DEF's checksum
+is the one that repeats build for build.
 
 =================================================== ================================================= =========
 Files                                               Contents                                          In views/
