@@ -619,7 +619,7 @@ Open items and known weaknesses
 - The top's static drop is an estimate, because each stop draws the power
   that the tile's own run measured (top-signoff-06).
 - DRC was judged on every one of the tile's 72 windows (drc-windows-01), and
-  on 664 of the top's 750 on the final layout (drc-windows-02). Markers in
+  on 730 of the top's 750 on the final layout (drc-windows-03). Markers in
   rules that stock blocks break too are not judged.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins without extracting devices (stop-signoff-06, top-signoff-06),

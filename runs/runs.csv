@@ -60,3 +60,4 @@ top-release-01,signoff --release,52.8,0.0,10.1,0,0,3081.5,1cf7d9a
 stop-signoff-07,signoff,20.7,0.0,11.4,0,0,4640.8,aa4df97
 drc-windows-02,drc (top draws),,,,,0,,b67cb6d
 timing-final,signoff --only slack,20.7,,10.1,,,,f0cdb29
+drc-windows-03,drc (top draws),,,,,0,,5b61f91
