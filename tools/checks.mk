@@ -6,7 +6,7 @@ PNR_TOOL ?= laypnr
 # FOUR-STATE SIMULATION OF NETLISTS
 # $(call netlist_sim,TOP,FILES,LOG) runs a testbench on gate netlists from
 # unknown registers, without the cells' timing.
-netlist_sim = $(SIM_TOOL) sim --top $(1) --timescale 1ns/1ps --threads $(CHECK_THREADS) -Itb -nospecify $(2) > $(3) 2>&1
+netlist_sim = $(SIM_TOOL) sim --top $(1) --timescale 1ns/1ps --threads $(CHECK_THREADS) -I$(CHECK_BENCH_DIR) -nospecify $(2) > $(3) 2>&1
 
 # PARASITIC ESTIMATE OF A PLACED LEVEL
 estimate_run = $(PNR_TOOL) -threads $(CHECK_THREADS) -exit checks/estimate_spef.tcl
