@@ -277,18 +277,23 @@ correlate:
 	    --slow-libs $(TOP_LIB_FILES) --fast-libs $(TOP_FAST_LIB_FILES) | tee build/correlation/snoop_ring.txt
 
 include flow/handoff.mk
+include flow/eco.mk
 
 # WHOLE SIGN-OFF
-# Both layouts and the hand-off views first, since sign-off compares the
-# committed views with rebuilt ones. Then the tile, whose run the top's levels
-# check reads, each level alone, and the own checks on the final netlists.
+# Both layouts, the ECO of release 1.1 and the hand-off views first, since
+# sign-off compares the committed views with rebuilt ones. Then the tile,
+# whose run the top's levels check reads, each configuration alone, and the
+# own checks on the final netlists of both releases.
 .PHONY: signoff signoff-top
 signoff:
 	$(MAKE) gds-stop views-stop gds-top
 	$(MAKE) handoff
+	$(MAKE) gds-eco handoff-eco
 	$(MAKE) signoff-stop
 	$(MAKE) signoff-top
+	$(MAKE) signoff-eco
 	$(MAKE) checks
+	$(MAKE) checks-eco
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-signoff

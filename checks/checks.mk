@@ -24,6 +24,7 @@ CHECK_STOP_LEF ?= build/flow_stop/views/ring_stop.lef
 CHECK_TOP_SETTINGS ?= flow/top/config.mk
 CHECK_STOP_SETTINGS ?= flow/ring_stop/config.mk
 CHECK_SDC ?= constraints/snoop_ring.sdc
+CHECK_BENCH_DIR ?= tb
 
 # The four-state runs take the stops as their netlist, or as RTL with
 # CHECK_STOP_MODEL=rtl.
@@ -107,7 +108,7 @@ CHECK_CELLS = $(CHECK_SIM_DIR)/cells.v
 check_stop_design = $(if $(filter rtl,$(CHECK_STOP_MODEL)),$(CHECK_STOP_RTL),$(CHECK_STOP_NETLIST))
 
 # $(call four_state,BENCH,TOP NETLIST,LOG) runs one bench and judges its log.
-four_state = $(call netlist_sim,$(1),$(CHECK_CELLS) $(2) $(check_stop_design) tb/ring_model.sv tb/$(1).sv,$(3)) && \
+four_state = $(call netlist_sim,$(1),$(CHECK_CELLS) $(2) $(check_stop_design) $(CHECK_BENCH_DIR)/ring_model.sv $(CHECK_BENCH_DIR)/$(1).sv,$(3)) && \
     [ "$$(grep -v '^\s*$$' $(3) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(3)
 
 $(CHECK_CELLS): FORCE
