@@ -288,7 +288,6 @@ include flow/eco.mk
 signoff:
 	$(MAKE) gds-stop views-stop gds-top
 	$(MAKE) handoff
-	$(MAKE) gds-eco handoff-eco
 	$(MAKE) signoff-stop
 	$(MAKE) signoff-top
 	$(MAKE) signoff-eco

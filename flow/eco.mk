@@ -123,10 +123,36 @@ ECO_VIEWS = $(addprefix views/release-1.1/,$(HANDOFF_TOP_SDCS) $(TOP_DESIGN).upf
 
 .PHONY: handoff-eco views-eco
 handoff-eco: $(ECO_FINAL) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_GDS)
-	$(MAKE) --no-print-directory handoff TOP_BUILD=$(ECO_BUILD) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	$(MAKE) --no-print-directory handoff ECO_HANDOFF_INSIDE=1 TOP_BUILD=$(ECO_BUILD) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	    HANDOFF_WORK=build/handoff_1.1_work HANDOFF_RUN=$(subst handoff-,handoff-1.1-,$(HANDOFF_RUN)) \
 	    $(foreach file,$^,-o $(file))
+
+# make handoff and make views cover both releases.
+ifndef ECO_HANDOFF_INSIDE
+handoff: handoff-eco
+views: views-eco
+endif
 
 views-eco: handoff-eco
 	@mkdir -p views/release-1.1
 	cp $(addprefix $(ECO_HANDOFF_DIR)/,$(notdir $(ECO_VIEWS))) views/release-1.1/
+
+# PATHS OF THE CHANGED REGISTERS
+# Setup at SS and hold at FF in both modes, on the final netlist and
+# parasitics of release 1.0 and of the ECO, one corner and mode a session.
+ECO_PATHS_DIR = $(ECO_BUILD)/paths
+
+.PHONY: eco-paths
+eco-paths: $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_DIR)/changed_registers.txt
+	@mkdir -p $(ECO_PATHS_DIR)
+	@for release in 1.0 1.1; do for mode in func shift; do for side in max min; do \
+	    netlist=$$([ $$release = 1.0 ] && echo $(TOP_FINAL_NETLIST) || echo $(ECO_FINAL_NETLIST)); \
+	    spef=$$([ $$release = 1.0 ] && echo $(TOP_FINAL_SPEF) || echo $(ECO_FINAL_SPEF)); \
+	    libraries="$$([ $$side = max ] && echo $(TOP_LIB_FILES) || echo $(TOP_FAST_LIB_FILES))"; \
+	    corner=$$([ $$side = max ] && echo SS || echo FF); \
+	    result=$(ECO_PATHS_DIR)/$$release-$$mode-$$corner.txt; \
+	    env LIB_FILES="$$libraries" NETLIST=$$netlist SPEF=$$spef DESIGN=$(TOP_DESIGN) MODE=$$mode SIDE=$$side \
+	        SDC_FILE=$(TOP_SDC) CHANGED_REGISTERS=$(ECO_DIR)/changed_registers.txt RESULT=$$result \
+	        sta -no_splash -exit flow/eco_paths.tcl > $$result.log 2>&1 || { tail -n 5 $$result.log; exit 1; }; \
+	    echo "== release $$release, $$mode, $$([ $$side = max ] && echo setup || echo hold) at $$corner"; cat $$result; \
+	done; done; done
