@@ -414,6 +414,12 @@ The two form a four-phase handshake. The regulator must keep to these rules:
   range after the next request.
 - It may change ``pwr_ring_good`` at any time, since the block synchronizes
   it with two flops.
+- From release 1.1 it needs at least 128 ``clk`` cycles from raising
+  ``pwr_ring_good`` to the release of the stop reset. The stops leave reset in
+  the cycle in which ``agt_ready`` rises, ``SETTLE_COUNT`` plus 22 cycles
+  after the rise of ``pwr_ring_good``: 150 cycles at the reset value of
+  release 1.1 and 86 at that of release 1.0. Software that writes
+  ``SETTLE_COUNT`` must keep it at 0x6A or more.
 
 === ================================================================ ==========================
 No. Step                                                             Time
@@ -421,7 +427,8 @@ No. Step                                                             Time
 1   power-up: ``pwr_ring_req`` rises, only after good was seen low
 2   the regulator raises ``pwr_ring_good``                           the regulator's own
 3   good seen high, then the settling count                          ``SETTLE_COUNT`` cycles,
-                                                                     0x40 after reset
+                                                                     0x80 after reset (0x40
+                                                                     in release 1.0)
 4   stop clocks run with ``stop_rst`` held                           16 cycles
 5   ``stop_rst``, clamps and agent inputs released, then
     ``agt_ready`` high once the shadows hold the configuration

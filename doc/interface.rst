@@ -303,6 +303,14 @@ only after it has seen ``pwr_ring_good`` low, and releases stops and clamps
 only after it has seen ``pwr_ring_good`` high and counted ``SETTLE_COUNT``
 cycles.
 
+From revision 1.1 the regulator needs VDD_RING to settle for at least 128
+``clk`` cycles after ``pwr_ring_good`` rises before any stop leaves reset. The
+stops leave reset in the cycle in which ``agt_ready`` rises, ``SETTLE_COUNT``
+plus 22 cycles after ``pwr_ring_good`` rises (the synchronizer, the 16 cycles
+of stop reset and the reset pipeline), so ``SETTLE_COUNT`` must hold 0x6A or
+more. Its reset value gives 150 cycles in revision 1.1 and 86 in revision 1.0,
+which was enough only for the regulator that revision 1.0 was built for.
+
 Resets
 ------
 
@@ -341,7 +349,8 @@ Offset Name             Acc  Reset      Fields
 0x008  PWR_STATUS       RO   0          [0] ring up (``agt_ready``), [1] sequence busy
 0x00C  SNOOP_EN         RW   0xFF       [7:0] snoop delivery enabled, bit per stop
 0x010  DRAIN_LIMIT      RW   0x400      [15:0] cycles allowed for the drain
-0x014  SETTLE_COUNT     RW   0x40       [15:0] cycles after ``pwr_ring_good`` rises
+0x014  SETTLE_COUNT     RW   0x80       [15:0] cycles after ``pwr_ring_good`` rises
+                                        (reset 0x40 in revision 1.0)
 0x018  MCHK_STATUS      W1C  0          [7:0] machine check by stop, [8] drain timeout
 0x01C  IRQ_ENABLE       RW   0          [8:0] as MCHK_STATUS; ``apb_irq`` is the OR of both
 0x020  ERR_INJ          RW   0          [2:0] stop, [3] rail, [4] partial response,

@@ -524,7 +524,11 @@ load        0         off     released  running   1            shadows loaded
   it has been seen high. A power-up asked during a power-down therefore waits
   for the power-down to finish, and a stale good level cannot be taken.
 - **Wake.** After the settling count the stop clocks run with ``stop_rst``
-  held for 16 cycles. The sequencer then releases ``stop_rst``, the clamps and
+  held for 16 cycles. The stops leave reset ``SETTLE_COUNT`` plus 22 cycles
+  after ``pwr_ring_good`` rises, and the regulator of revision 1.1 needs 128 from
+  ``pwr_ring_good`` rising to that release (the interface note, regulator
+  port), which the reset value of ``SETTLE_COUNT`` meets in the first
+  power-up after ``rst_n``. The sequencer then releases ``stop_rst``, the clamps and
   the agent inputs, and raises ``agt_ready`` once the shadows hold the
   configuration.
 - **Timeout.** A drain timeout sets ``MCHK_STATUS`` bit 8. It can cut
@@ -819,3 +823,32 @@ outcomes):
 Before the change the workload run showed two owner answers in 5 of 23,021
 combined responses, each ending in a retry with the error bit; with it, the
 bench finds none, and the conflict run holds one case for each rule.
+
+Revision 1.1
+------------
+
+The regulator of revision 1.1 needs VDD_RING to settle for at least 128
+``clk`` cycles after ``pwr_ring_good`` rises before any stop leaves reset. The
+first power-up after ``rst_n`` runs on reset values, before software can
+write ``SETTLE_COUNT``, so its reset value changes from 0x40 to 0x80 in the
+three registers that hold it: the APB register, its launch copy in the APB
+block and the ``clk``-side shadow. The stops then leave reset 150 cycles after
+``pwr_ring_good`` rises, against 86 in revision 1.0. Nothing else in the
+function changes.
+
+================================ ============== ==============
+Item                             Revision 1.0   Revision 1.1
+================================ ============== ==============
+``SETTLE_COUNT`` after reset     0x40           0x80
+first release of the stop reset  86 cycles      150 cycles
+after ``pwr_ring_good`` rises
+settling that the regulator      not stated     128 cycles
+needs
+================================ ============== ==============
+
+Revision 1.1 is built as an ECO on the routed top of release 1.0, since
+release 1.0 has been handed off. ``rtl/`` and ``tb/`` keep revision 1.0, and
+the change to each is a patch in ``eco/`` that make applies to a copy. The
+tile does not change. The ECO and its runs are described in the integration
+note, Revision 1.1.
+
