@@ -9,7 +9,7 @@
  bit x_check = 0;
  int monitor_cycle = 0;
  int good_low_samples = 0;
-@@ -232,6 +232,40 @@
+@@ -232,6 +232,42 @@
    ready_prev = agt_ready;
  end
  
@@ -41,6 +41,8 @@
 +      else if (supply_cycles < SUPPLY_SETTLE_CYCLES)
 +        env.error($sformatf("the stops left reset %0d cycles after pwr_ring_good rose, VDD_RING needs %0d",
 +                            supply_cycles, SUPPLY_SETTLE_CYCLES));
++      else
++        $display("the stops left reset %0d cycles after pwr_ring_good rose", supply_cycles);
 +    end
 +  end
 +  supply_good_prev = pwr_ring_good;

@@ -16,6 +16,9 @@ ECO_FINAL_NETLIST = $(ECO_BUILD)/final.v
 ECO_FINAL_SPEF = $(ECO_BUILD)/final.spef
 ECO_GDS = $(ECO_BUILD)/final.gds
 
+# The hand-off of release 1.1 runs the release's rules again with the ECO's
+# build folder as the top's, and needs none of the rules below.
+ifndef ECO_HANDOFF_INSIDE
 include tools/eco.mk
 include eco/bench.mk
 
@@ -123,15 +126,14 @@ ECO_VIEWS = $(addprefix views/release-1.1/,$(HANDOFF_TOP_SDCS) $(TOP_DESIGN).upf
 
 .PHONY: handoff-eco views-eco
 handoff-eco: $(ECO_FINAL) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_GDS)
-	$(MAKE) --no-print-directory handoff ECO_HANDOFF_INSIDE=1 TOP_BUILD=$(ECO_BUILD) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	$(MAKE) --no-print-directory handoff ECO_HANDOFF_INSIDE=1 HANDOFF_START_DEF=$(TOP_FINAL_DEF) \
+	    TOP_BUILD=$(ECO_BUILD) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	    HANDOFF_WORK=build/handoff_1.1_work HANDOFF_RUN=$(subst handoff-,handoff-1.1-,$(HANDOFF_RUN)) \
 	    $(foreach file,$^,-o $(file))
 
 # make handoff and make views cover both releases.
-ifndef ECO_HANDOFF_INSIDE
 handoff: handoff-eco
 views: views-eco
-endif
 
 views-eco: handoff-eco
 	@mkdir -p views/release-1.1
@@ -156,3 +158,4 @@ eco-paths: $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(ECO_FINAL_NETLIST) $(ECO_FIN
 	        sta -no_splash -exit flow/eco_paths.tcl > $$result.log 2>&1 || { tail -n 5 $$result.log; exit 1; }; \
 	    echo "== release $$release, $$mode, $$([ $$side = max ] && echo setup || echo hold) at $$corner"; cat $$result; \
 	done; done; done
+endif

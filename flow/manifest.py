@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--made", required=True, help="folder with a note for each file: run, commit and command")
     parser.add_argument("--header", required=True)
     parser.add_argument("--note", action="append", default=[])
+    parser.add_argument("--checksum", action="append", default=[], metavar="LABEL=FILE",
+                        help="a file outside the folder whose SHA-256 the header gives")
     parser.add_argument("--output", required=True)
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
@@ -47,6 +49,11 @@ def main():
         file.write(f"# {arguments.header}\n")
         for note in arguments.note:
             file.write(f"# {note}\n")
+        for entry in arguments.checksum:
+            label, _, path = entry.partition("=")
+            if not label or not os.path.isfile(path):
+                sys.exit(f"manifest: --checksum {entry} names no file")
+            file.write(f"# {label}: {path}, sha256 {sha256(path)}\n")
         file.write("\n")
         for row in [titles] + rows:
             cells = [cell.rjust(width) if column == 1 else cell.ljust(width)
