@@ -594,6 +594,54 @@ behind that SPEF with propagated clocks. Their output delays stand against the c
 the reference register's arrival already taken off as sign-off reads it
 (correlation-01), and their input delays keep their reference pins.
 
+Revision 1.1
+------------
+
+Release 1.1 is release 1.0 with one functional change: ``SETTLE_COUNT``
+resets to 0x80 instead of 0x40, in the APB register, its launch copy and the
+``clk``-side shadow, so that the stops leave reset 150 cycles after
+``pwr_ring_good`` rises in the first power-up after ``rst_n`` (the
+specification, Revision 1.1). No port, pin, clock or constraint changes, and
+the tile is release 1.0's, whose sign-off stands (stop-signoff-06, and again
+unchanged in stop-signoff-08).
+
+========================= ============================ ============================
+Item                      Release 1.0                  Release 1.1
+========================= ============================ ============================
+``SETTLE_COUNT`` reset    0x40                         0x80
+first stop reset release  86 cycles after good rises   150 cycles
+ports and pins            --                           unchanged (frozen check)
+top cells, routed         27,214                       27,211 (10 added, 13 removed)
+setup at SS, ``func``     +52.8 ps                     +52.8 ps
+hold at FF                +10.1 ps                     +10.1 ps
+========================= ============================ ============================
+
+The change was made as an ECO on release 1.0's routed top, because release
+1.0 had been handed off. ``rtl/`` and ``tb/`` keep release 1.0, and make
+applies the patches in ``eco/`` to a copy under ``build/``. The patched top is
+synthesized with the released settings, and ``flow/top/eco_netlist.tcl``
+takes the fan-in cones of the six changed registers into the routed
+database, legalises the ten new gates with every released cell locked and
+routes again only the nets whose pins changed (eco-route-03). Release 1.0
+carries no spare cells, so the ECO touches every layer it routes on.
+
+Views that changed are the top's GDS, both netlists, the SPEF and the two
+SDC files, whose output delays move by less than 0.02 ps with the clock
+arrivals that the new parasitics give. The top's LEF abstract and UPF, and
+every view of the tile, are byte for byte those of release 1.0. ``make
+handoff`` builds ``build/handoff_1.1`` beside ``build/handoff``, and the text
+views of release 1.1 are committed in ``views/release-1.1``. Release 1.0's
+final DEF checksums, which repeat build for build, are
+e1d78d621cb81630bbc18bc9deeb3fde0e357e17d3bfa687cc25d633f012ad68 (top) and
+f6da008acc05c62f9b878460897f5d94da8a5ae4b53279a46a1aac6c3e052842 (tile);
+the ECO's final DEF is
+3fc7abc89cdbef6cb58d3c218479ff0c24397d915046543eb149fbd927e5d4a9.
+
+The runs of release 1.1 are eco-route-01 to eco-route-03 (the ECO),
+eco-signoff-01 to eco-signoff-04 (its sign-off), eco-timing-01 (setup and
+hold beside release 1.0) and eco-release-01 (``make signoff`` from a clean
+clone).
+
 Open items and known weaknesses
 -------------------------------
 

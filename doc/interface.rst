@@ -341,26 +341,26 @@ APB
 takes two ``pclk`` cycles. ``apb_pslverr`` is 1 for an address not listed
 below. Reserved bits read 0.
 
-====== ================ ==== ========== ===================================================
-Offset Name             Acc  Reset      Fields
-====== ================ ==== ========== ===================================================
-0x000  RING_ID          RO   0x52490828 identification
-0x004  PWR_CTRL         RW   0          [0] off: 1 asks for power-down, 0 for power-up
-0x008  PWR_STATUS       RO   0          [0] ring up (``agt_ready``), [1] sequence busy
-0x00C  SNOOP_EN         RW   0xFF       [7:0] snoop delivery enabled, bit per stop
-0x010  DRAIN_LIMIT      RW   0x400      [15:0] cycles allowed for the drain
-0x014  SETTLE_COUNT     RW   0x80       [15:0] cycles after ``pwr_ring_good`` rises
-                                        (reset 0x40 in revision 1.0)
-0x018  MCHK_STATUS      W1C  0          [7:0] machine check by stop, [8] drain timeout
-0x01C  IRQ_ENABLE       RW   0          [8:0] as MCHK_STATUS; ``apb_irq`` is the OR of both
-0x020  ERR_INJ          RW   0          [2:0] stop, [3] rail, [4] partial response,
-                                        [11:5] bit A, [12] flip A, [19:13] bit B,
-                                        [20] flip B, [21] flip control parity
-0x024  ERR_INJ_GO       WO   --         [0] 1 arms one injection with ERR_INJ
-0x040  CE_COUNT0..7     RO   0          [15:0] corrected errors at stop N, at 0x040 + 4N,
-                                        saturating
-0x060  TIMEOUT_COUNT0..7 RO  0          [15:0] answer timeouts at stop N, at 0x060 + 4N
-====== ================ ==== ========== ===================================================
+====== ================= ==== ========== ===================================================
+Offset Name              Acc  Reset      Fields
+====== ================= ==== ========== ===================================================
+0x000  RING_ID           RO   0x52490828 identification
+0x004  PWR_CTRL          RW   0          [0] off: 1 asks for power-down, 0 for power-up
+0x008  PWR_STATUS        RO   0          [0] ring up (``agt_ready``), [1] sequence busy
+0x00C  SNOOP_EN          RW   0xFF       [7:0] snoop delivery enabled, bit per stop
+0x010  DRAIN_LIMIT       RW   0x400      [15:0] cycles allowed for the drain
+0x014  SETTLE_COUNT      RW   0x80       [15:0] cycles after ``pwr_ring_good`` rises
+                                         (reset 0x40 in revision 1.0)
+0x018  MCHK_STATUS       W1C  0          [7:0] machine check by stop, [8] drain timeout
+0x01C  IRQ_ENABLE        RW   0          [8:0] as MCHK_STATUS; ``apb_irq`` is the OR of both
+0x020  ERR_INJ           RW   0          [2:0] stop, [3] rail, [4] partial response,
+                                         [11:5] bit A, [12] flip A, [19:13] bit B,
+                                         [20] flip B, [21] flip control parity
+0x024  ERR_INJ_GO        WO   --         [0] 1 arms one injection with ERR_INJ
+0x040  CE_COUNT0..7      RO   0          [15:0] corrected errors at stop N, at 0x040 + 4N,
+                                         saturating
+0x060  TIMEOUT_COUNT0..7 RO   0          [15:0] answer timeouts at stop N, at 0x060 + 4N
+====== ================= ==== ========== ===================================================
 
 Writes reach the ``clk`` domain by handshake, so a written value takes effect
 within 12 ``pclk`` cycles. Counters and machine-check bits are read through a
@@ -384,26 +384,26 @@ Stop ports (``ring_stop``)
 Agent ports are those above without the ``agtN_`` prefix, and
 ``lresp_handle``, ``snoop_handle`` are as above.
 
-========================== ===== ======== ====== =====================================
-Port                       Dir   Width    Edge   Meaning
-========================== ===== ======== ====== =====================================
-``req_in_valid``           in    2        west   request slot from the previous stop
+========================== ===== ======== ======= =====================================
+Port                       Dir   Width    Edge    Meaning
+========================== ===== ======== ======= =====================================
+``req_in_valid``           in    2        west    request slot from the previous stop
 ``req_in_reserve``         in    2        west
 ``req_in_parity``          in    2        west
 ``req_in_data``            in    224      west
-``req_in_outcome``         in    28       west   outcome side band
-``presp_out_valid``        out   2        west   partial response slot to the previous stop
+``req_in_outcome``         in    28       west    outcome side band
+``presp_out_valid``        out   2        west    partial response slot to the previous stop
 ``presp_out_reserve``      out   2        west
 ``presp_out_parity``       out   2        west
 ``presp_out_data``         out   80       west
-``req_out_*``              out   as in    east   to the next stop
-``presp_in_*``             in    as out   east   from the next stop
+``req_out_*``              out   as in    east    to the next stop
+``presp_in_*``             in    as out   east    from the next stop
 ``agt_*``                                 outward
-``clk``                    in    1        spine  gated by the top
-``stop_rst``               in    1        spine  synchronous, active high
-``stop_id``                in    3        spine  stop number, tied in the top
-``cfg_snoop_en``           in    1        spine  delivery enabled
-``cfg_inj_arm``            in    1        spine  one-cycle pulse, arms an injection
+``clk``                    in    1        spine   gated by the top
+``stop_rst``               in    1        spine   synchronous, active high
+``stop_id``                in    3        spine   stop number, tied in the top
+``cfg_snoop_en``           in    1        spine   delivery enabled
+``cfg_inj_arm``            in    1        spine   one-cycle pulse, arms an injection
 ``cfg_inj_rail``           in    1        spine
 ``cfg_inj_presp``          in    1        spine
 ``cfg_inj_bit_a``          in    7        spine
@@ -411,15 +411,15 @@ Port                       Dir   Width    Edge   Meaning
 ``cfg_inj_bit_b``          in    7        spine
 ``cfg_inj_en_b``           in    1        spine
 ``cfg_inj_ctl``            in    1        spine
-``sts_idle``               out   1        spine  no queue, table, record or slot of its own busy
-``sts_ce``                 out   2        spine  a corrected error, per rail, one cycle
-``sts_mce``                out   2        spine  a machine check, per rail, one cycle
-``sts_timeout``            out   2        spine  an answer timeout, per rail, one cycle
+``sts_idle``               out   1        spine   no queue, table, record or slot of its own busy
+``sts_ce``                 out   2        spine   a corrected error, per rail, one cycle
+``sts_mce``                out   2        spine   a machine check, per rail, one cycle
+``sts_timeout``            out   2        spine   an answer timeout, per rail, one cycle
 ``scan_en``                in    1        spine
 ``test_mode``              in    1        spine
 ``scan_in``                in    4        spine
-``scan_out``               out   4        spine  tied low in the RTL, stitched in layout
-========================== ===== ======== ====== =====================================
+``scan_out``               out   4        spine   tied low in the RTL, stitched in layout
+========================== ===== ======== ======= =====================================
 
 Stop N's ``req_out_*`` drives stop N+1's ``req_in_*`` (mod 8), and stop N+1's
 ``presp_out_*`` drives stop N's ``presp_in_*``. These nets pass no cell of the

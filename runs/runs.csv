@@ -61,3 +61,12 @@ stop-signoff-07,signoff,20.7,0.0,11.4,0,0,4640.8,aa4df97
 drc-windows-02,drc (top draws),,,,,0,,b67cb6d
 timing-final,signoff --only slack,20.7,,10.1,,,,f0cdb29
 drc-windows-03,drc (top draws),,,,,0,,5b61f91
+eco-route-01,eco (netlist update),,,,,,,e075b46
+eco-route-02,eco (whole cones),,,,,,,e075b46
+eco-route-03,eco,52.7,0.0,10.1,0,0,3081.3,5b4797a
+eco-signoff-01,signoff --only frozen (fail),,,,,,,566b5d3
+eco-signoff-02,signoff (layout and timing),52.8,0.0,10.1,0,,3081.3,566b5d3
+eco-signoff-03,signoff (fail),52.8,0.0,10.1,0,0,3081.3,5b4797a
+stop-signoff-08,signoff,20.7,0.0,11.4,0,0,4640.8,5b4797a
+eco-signoff-04,signoff --record,52.8,0.0,10.1,0,0,3081.3,5b4797a
+eco-timing-01,eco-paths,52.8,,10.1,,,,d13c4c5

@@ -30,3 +30,19 @@ snoop_ring,setup_slack_ns,0.052799
 snoop_ring,synth_cells,12723
 snoop_ring,timed_endpoints,27149
 snoop_ring,wire_length_um,211382
+snoop_ring_eco,bench_cresps_per_kcycle,2000
+snoop_ring_eco,bench_snoops_per_kcycle,2000
+snoop_ring_eco,bench_uncontended_latency_cycles,28
+snoop_ring_eco,cell_area_um2,3081.28
+snoop_ring_eco,core_area_um2,68948.8
+snoop_ring_eco,die_area_um2,70321.9
+snoop_ring_eco,excepted_endpoints,718
+snoop_ring_eco,exceptions,14
+snoop_ring_eco,hold_slack_ns,0.010109
+snoop_ring_eco,max_delays_ns,11
+snoop_ring_eco,period_ns,1
+snoop_ring_eco,power_mw,105.224
+snoop_ring_eco,setup_slack_ns,0.052799
+snoop_ring_eco,synth_cells,12732
+snoop_ring_eco,timed_endpoints,27149
+snoop_ring_eco,wire_length_um,211434
