@@ -630,7 +630,11 @@ SDC files, whose output delays move by less than 0.02 ps with the clock
 arrivals that the new parasitics give. The top's LEF abstract and UPF, and
 every view of the tile, are byte for byte those of release 1.0. ``make
 handoff`` builds ``build/handoff_1.1`` beside ``build/handoff``, and the text
-views of release 1.1 are committed in ``views/release-1.1``. Release 1.0's
+views of release 1.1 are committed in ``views/release-1.1``. The hand-off of
+release 1.1 runs release 1.0's rules on the ECO's build folder, so its
+manifest names the top's rules (``make route-top``, ``make gds-top``) for
+files that ``make route-eco`` and ``make gds-eco`` wrote with the same
+scripts. Release 1.0's
 final DEF checksums, which repeat build for build, are
 e1d78d621cb81630bbc18bc9deeb3fde0e357e17d3bfa687cc25d633f012ad68 (top) and
 f6da008acc05c62f9b878460897f5d94da8a5ae4b53279a46a1aac6c3e052842 (tile);
@@ -639,8 +643,9 @@ the ECO's final DEF is
 
 The runs of release 1.1 are eco-route-01 to eco-route-03 (the ECO),
 eco-signoff-01 to eco-signoff-04 (its sign-off), eco-timing-01 (setup and
-hold beside release 1.0) and eco-release-01 (``make signoff`` from a clean
-clone).
+hold beside release 1.0) and eco-release-01 (``make signoff`` under the
+release bars from a clean clone of commit 2464007, in which all three
+sign-off runs passed and the final DEFs repeated bit for bit).
 
 Open items and known weaknesses
 -------------------------------
