@@ -15,6 +15,13 @@ set_design_rules -same_polarity
 read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# CLOCK GATING
+# Enables of registers become clock gates only where a release's settings name
+# the gate cell. Release 1.0 infers none.
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+    set_clock_gating -not_behind_gates -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+}
+
 # SYNTHESIS
 synthesize -stages $::env(OUT_DIR)/stages
 report_results
