@@ -37,8 +37,11 @@ define logged
 endef
 
 # RING STOP SETTINGS
-include flow/ring_stop/config.mk
-STOP_DIR := build/flow_stop
+# A release's settings and build folder may be given on make's command line;
+# release 1.0's are the default.
+STOP_CONFIG ?= flow/ring_stop/config.mk
+include $(STOP_CONFIG)
+STOP_DIR ?= build/flow_stop
 STOP_FLOW := flow/ring_stop
 STOP_SDC := constraints/ring_stop.sdc
 ifndef STOP_RTL
@@ -66,7 +69,9 @@ STOP_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_
     IO_PLACER_H=$(IO_PLACER_H) IO_PLACER_V=$(IO_PLACER_V) \
     TAP_CELL_NAME=$(TAP_CELL_NAME) TAP_DISTANCE=$(TAP_DISTANCE) PDN_TOP_LAYER=$(PDN_TOP_LAYER) \
     SCAN_CHAINS=$(SCAN_CHAINS) PLACE_DENSITY=$(PLACE_DENSITY) \
-    MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+    MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+    CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" CLOCK_GATE_MIN_BITS="$(CLOCK_GATE_MIN_BITS)" \
+    PIN_ABSTRACT="$(PIN_ABSTRACT)" SPARE_CELLS="$(SPARE_CELLS)" SPARE_GROUPS="$(SPARE_GROUPS)"
 
 STOP_NETLIST := $(STOP_DIR)/synth/$(DESIGN_NAME).v
 STOP_FLOORPLAN := $(STOP_DIR)/2_floorplan.odb
@@ -99,22 +104,25 @@ scan-stop: $(STOP_SCAN)
 place-stop: $(STOP_PLACED)
 
 $(STOP_DIR)/synth.stamp: $(STOP_RTL) $(STOP_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH_RUN) $(DESIGN_NAME) $(STOP_LIB_FILES) $(DONT_USE_CELLS))
+	$(call stamp,$(SYNTH_RUN) $(DESIGN_NAME) $(STOP_LIB_FILES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
 
 $(STOP_NETLIST): $(STOP_DIR)/synth.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call logged,1_synth,env $(STOP_ENV) OUT_DIR=$(@D) RTL_FILES="$(STOP_RTL)" $(SYNTH_RUN))
 	@cat $(@D)/vt.rpt
 
+# The abstract is hashed into the stamp rather than named as an input, since
+# the hand-off has a rule that rewrites the committed views.
 $(STOP_DIR)/floorplan.stamp: $(STOP_NETLIST) $(STOP_SDC) $(STOP_FLOW)/open.tcl $(STOP_FLOW)/floorplan.tcl FORCE
-	$(call stamp,$(PNR_RUN) $(STOP_LEF_FILES) $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(IO_PLACER_H) $(IO_PLACER_V))
+	$(call stamp,$(PNR_RUN) $(STOP_LEF_FILES) $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(IO_PLACER_H) $(IO_PLACER_V) \
+	    $(if $(PIN_ABSTRACT),$(PIN_ABSTRACT) $(shell md5sum < $(PIN_ABSTRACT))))
 
 $(STOP_FLOORPLAN): $(STOP_DIR)/floorplan.stamp
 	$(call logged,2_floorplan,env $(STOP_ENV) NETLIST=$(STOP_NETLIST) OUTPUT_DB=$@ $(PNR_RUN) $(STOP_FLOW)/floorplan.tcl)
 	@cat $(STOP_DIR)/reports/floorplan.rpt
 
-$(STOP_DIR)/pdn.stamp: $(STOP_FLOORPLAN) $(STOP_FLOW)/pdn.tcl FORCE
-	$(call stamp,$(TAP_CELL_NAME) $(TAP_DISTANCE) $(PDN_TOP_LAYER))
+$(STOP_DIR)/pdn.stamp: $(STOP_FLOORPLAN) $(STOP_FLOW)/pdn.tcl $(if $(SPARE_GROUPS),$(STOP_FLOW)/spares.tcl) FORCE
+	$(call stamp,$(TAP_CELL_NAME) $(TAP_DISTANCE) $(PDN_TOP_LAYER) $(SPARE_CELLS) $(SPARE_GROUPS))
 
 $(STOP_PDN): $(STOP_DIR)/pdn.stamp
 	$(call logged,3_pdn,env $(STOP_ENV) INPUT_DB=$(STOP_FLOORPLAN) OUTPUT_DB=$@ $(PNR_RUN) $(STOP_FLOW)/pdn.tcl)
@@ -278,20 +286,34 @@ correlate:
 
 include flow/handoff.mk
 include flow/eco.mk
+include flow/release-1.2.mk
 
 # WHOLE SIGN-OFF
-# Both layouts, the ECO of release 1.1 and the hand-off views first, since
-# sign-off compares the committed views with rebuilt ones. Then the tile,
-# whose run the top's levels check reads, each configuration alone, and the
-# own checks on the final netlists of both releases.
-.PHONY: signoff signoff-top
+# make signoff signs off release 1.2. The layouts of releases 1.0 and 1.1 are
+# built on the way, since 1.2's top is 1.1's and 1.1's is 1.0's after the ECO,
+# and their final DEFs must equal the released ones. The hand-off views of all
+# releases come next, since sign-off compares the committed views with rebuilt
+# ones. Then the new tile, whose run the top's levels and power checks read,
+# the top, and the own checks. Each configuration runs alone.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-top
 signoff:
+	$(MAKE) gds-stop views-stop gds-top gds-eco
+	$(MAKE) release-checksums
+	$(MAKE) handoff
+	$(MAKE) signoff-stop-1.2
+	$(MAKE) signoff-top-1.2
+	$(MAKE) checks-1.2
+
+# The sign-offs of the earlier releases, as they were released.
+signoff-1.0:
 	$(MAKE) gds-stop views-stop gds-top
 	$(MAKE) handoff
 	$(MAKE) signoff-stop
 	$(MAKE) signoff-top
-	$(MAKE) signoff-eco
 	$(MAKE) checks
+
+signoff-1.1: signoff-1.0
+	$(MAKE) signoff-eco
 	$(MAKE) checks-eco
 
 # CONTINUOUS INTEGRATION
@@ -305,3 +327,4 @@ CI_STEPS = ci-signoff ci-flow $(EQUIV_STOP_TARGET) $(CI_TARGETS)
 ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
+

@@ -51,4 +51,9 @@ pdngen
 check_power_grid -net VDD_RING
 check_power_grid -net VSS
 
+# SPARE CELLS
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne ""} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 write_db $::env(OUTPUT_DB)

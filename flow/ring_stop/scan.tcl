@@ -29,6 +29,26 @@ foreach inst [$block getInsts] {
     [$flop findITerm SE] connect $scan_enable
     lappend scan_flops $flop
 }
+
+# INFERRED CLOCK GATES
+# Synthesis ties the test enable of the clock gates that it infers low. Each
+# such gate is opened by scan_en instead, so that its flops shift.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set tied 0
+    foreach iterm [[$test_enable getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied} {
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+    }
+}
 global_connect
 
 # FIRST PLACEMENT
@@ -106,7 +126,7 @@ set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "LOCKED"} {
             continue
         }
         set outputs {}
