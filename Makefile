@@ -287,6 +287,7 @@ correlate:
 include flow/handoff.mk
 include flow/eco.mk
 include flow/release-1.2.mk
+include tools/survivor.mk
 
 # WHOLE SIGN-OFF
 # make signoff signs off release 1.2. The layouts of releases 1.0 and 1.1 are

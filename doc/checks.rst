@@ -215,6 +215,33 @@ register of stop 7 through its clamp to ``agt7_ocm_data[21]``, and the worst
 hold path at FF runs between two agent-port data registers of stop 7's port,
 on a scan input.
 
+Survivor 109
+------------
+
+Survivor 109 of release 1.1's top draw resets the launch queue's error flag
+(``item_error``) to 1. An empty queue shows the stale flag in bit 26 of
+``launch_payload``, but the response merge takes that payload only on a launch,
+which needs a valid head, and every valid place was written by a capture since
+reset. The mutant is equivalent in every rail, so no bench can catch it.
+
+The make targets are in ``tools/survivor.mk``. ``make survivor-109`` (26 s) proves this on the launch queue and the response
+merge, joined as in ``stop_rail`` with every other input free
+(``checks/launch_pair.v``), because the whole ``stop_rail`` gave no answer in 23
+minutes. The mutant is synthesized, and the equivalence checker proves the
+netlist equal from one reset cycle to the mutant and to the released RTL.
+``make survivor-109-refused`` sets the flag to 0 on capture instead, and passes
+only on the difference.
+
+========================================= ============================= ======
+Comparison                                Result                        Time
+========================================= ============================= ======
+mutant against its netlist                equivalent                    2.3 s
+released RTL against the mutant's netlist equivalent                    21.8 s
+bad case against the released RTL         differs, ``presp_out_data``   2.5 s
+                                          bit 26, trace cycle 16
+========================================= ============================= ======
+
+
 Limits
 ------
 
