@@ -158,4 +158,15 @@ eco-paths: $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(ECO_FINAL_NETLIST) $(ECO_FIN
 	        sta -no_splash -exit flow/eco_paths.tcl > $$result.log 2>&1 || { tail -n 5 $$result.log; exit 1; }; \
 	    echo "== release $$release, $$mode, $$([ $$side = max ] && echo setup || echo hold) at $$corner"; cat $$result; \
 	done; done; done
+
+# FLOW AGAINST SIGN-OFF
+# The ten worst endpoints of the ECO's final report beside the slack that the
+# last sign-off run of the ECO'd top gives them. Like correlate, it reads the
+# files as they are and rebuilds nothing.
+.PHONY: correlate-eco
+correlate-eco:
+	@mkdir -p build/correlation
+	python3 flow/correlate.py --report $(ECO_BUILD)/reports/final_timing.rpt --netlist $(ECO_FINAL_NETLIST) \
+	    --design $(TOP_DESIGN) --sdc $(TOP_SDC) --parasitics build/signoff_eco/parasitics \
+	    --slow-libs $(TOP_LIB_FILES) --fast-libs $(TOP_FAST_LIB_FILES) | tee build/correlation/snoop_ring_eco.txt
 endif

@@ -71,3 +71,5 @@ stop-signoff-08,signoff,20.7,0.0,11.4,0,0,4640.8,5b4797a
 eco-signoff-04,signoff --record,52.8,0.0,10.1,0,0,3081.3,5b4797a
 eco-timing-01,eco-paths,52.8,,10.1,,,,d13c4c5
 eco-release-01,make signoff --release,52.8,0.0,10.1,0,0,3081.3,2464007
+drc-windows-04,drc (eco draws),,,,,0,,34e7994
+correlation-02,correlation (eco),52.8,,10.1,,,,34e7994
