@@ -115,7 +115,7 @@ $(STOP_NETLIST): $(STOP_DIR)/synth.stamp
 # the hand-off has a rule that rewrites the committed views.
 $(STOP_DIR)/floorplan.stamp: $(STOP_NETLIST) $(STOP_SDC) $(STOP_FLOW)/open.tcl $(STOP_FLOW)/floorplan.tcl FORCE
 	$(call stamp,$(PNR_RUN) $(STOP_LEF_FILES) $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(IO_PLACER_H) $(IO_PLACER_V) \
-	    $(if $(PIN_ABSTRACT),$(PIN_ABSTRACT) $(shell md5sum < $(PIN_ABSTRACT))))
+	    $(SPARE_CELLS) $(SPARE_GROUPS) $(if $(PIN_ABSTRACT),$(PIN_ABSTRACT) $(shell md5sum < $(PIN_ABSTRACT))))
 
 $(STOP_FLOORPLAN): $(STOP_DIR)/floorplan.stamp
 	$(call logged,2_floorplan,env $(STOP_ENV) NETLIST=$(STOP_NETLIST) OUTPUT_DB=$@ $(PNR_RUN) $(STOP_FLOW)/floorplan.tcl)

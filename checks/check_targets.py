@@ -95,9 +95,15 @@ def read_def(path):
     return design
 
 
+# An included settings file comes first, so that the including file's own
+# lines override it, as in make.
 def read_settings(path):
     text = open(path).read()
-    return {key: value for key, value in re.findall(r"\b(\w+)\s*[:?]?=\s*(\S+)", text)}
+    settings = {}
+    for included in re.findall(r"(?m)^include\s+(\S+)", text):
+        settings.update(read_settings(included))
+    settings.update({key: value for key, value in re.findall(r"\b(\w+)\s*[:?]?=\s*(\S+)", text)})
+    return settings
 
 
 def slvt_share(path):

@@ -21,6 +21,17 @@ foreach inst [$block getInsts] {
 }
 set scan_area [expr {$cell_area + $scan_growth}]
 
+# Spare cells, which a later stage places, take their share of the core too.
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne ""} {
+    set spare_area [expr {[[$db findMaster TIELOx1_ASAP7_75t_R] getWidth]}]
+    foreach {count master} $::env(SPARE_CELLS) {
+        set spare_area [expr {$spare_area + $count * [[$db findMaster $master] getWidth]}]
+    }
+    set spare_height [[$db findMaster TIELOx1_ASAP7_75t_R] getHeight]
+    set spare_area [expr {[tcl::mathop::* {*}$::env(SPARE_GROUPS)] * $spare_area * $spare_height / double($dbu * $dbu)}]
+    set scan_area [expr {$scan_area + $spare_area}]
+}
+
 # DIE AND CORE
 # The die, not the core, has the tile's aspect ratio, so the core is found from
 # its area T and the margin m: (w + 2m) = (h + 2m) / ratio and w h = T.

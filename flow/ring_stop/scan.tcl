@@ -30,6 +30,24 @@ foreach inst [$block getInsts] {
     lappend scan_flops $flop
 }
 
+# SPARE FLOPS
+# Spare flops are placed and locked as scan flops before this stage. They join
+# the chains like the others, so that every scan flop of the tile shifts.
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "LOCKED"} {
+        continue
+    }
+    foreach pin {SI SE} {
+        set iterm [$inst findITerm $pin]
+        set tie [$iterm getNet]
+        $tie setDoNotTouch 0
+        $iterm disconnect
+        $tie setDoNotTouch 1
+    }
+    [$inst findITerm SE] connect $scan_enable
+    lappend scan_flops $inst
+}
+
 # INFERRED CLOCK GATES
 # Synthesis ties the test enable of the clock gates that it infers low. Each
 # such gate is opened by scan_en instead, so that its flops shift.

@@ -4,8 +4,8 @@
 # of a group's cells reads the group's own tie-low cell, and every output is
 # left open, so a later metal-only change can rewire any of them. The library
 # has no two-input multiplexer, so AO22 with an inverter on the select serves
-# as one. Spare flops are scan flops on the tile's clock with every other
-# input tied low, so that every register of the tile is clocked.
+# as one. Spare flops are scan flops on the tile's clock, so that every
+# register of the tile is clocked, and the scan stage puts them on the chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
