@@ -17,6 +17,17 @@ ifndef ECO_HANDOFF_INSIDE
 synth-stop-1.2 place-stop-1.2 cts-stop-1.2 grt-stop-1.2 route-stop-1.2 gds-stop-1.2 views-stop-1.2:
 	$(STOP_1.2) $(@:-1.2=)
 
+# POWER BY CAUSE
+# Releases 1.0 and 1.2 side by side, from each tile's sign-off power table,
+# netlists and flow logs.
+power_layout = --layout $(1) --power build/$(2)/power/instances.tsv --netlist build/$(3)/final.v \
+    --synth build/$(3)/synth/ring_stop.v --placed build/$(3)/5_place.v \
+    --activity build/$(2)/activity/activity.tcl --logs build/$(3)/logs
+.PHONY: power-breakdown
+power-breakdown:
+	python3 flow/power_breakdown.py --signoff signoff/ring_stop.toml --report build/signoff_stop/report.json \
+	    $(call power_layout,1.0,signoff_stop,flow_stop) $(call power_layout,1.2,signoff_stop_1.2,flow_stop_1.2)
+
 # EQUIVALENCE OF THE PLACED TILE
 # As for release 1.0's tile, with the clock gates that synthesis inferred.
 .PHONY: eqcheck-stop-1.2
@@ -24,9 +35,10 @@ CI_TARGETS += eqcheck-stop-1.2
 eqcheck-stop-1.2:
 	$(STOP_1.2) eqcheck-stop EQUIV_STOP_DIR=$(realpath build)/flow_stop_1.2/eqcheck
 
-# TOP GDS
-# Release 1.1's final DEF streamed again with the new tile's GDS. The tile's
-# abstract must equal release 1.0's, since the top is routed to it.
+# TOP
+# Release 1.1's final DEF, copied, and streamed again with the new tile's
+# GDS. The tile's abstract must equal release 1.0's, since the top is routed
+# to it.
 .PHONY: gds-top-1.2
 gds-top-1.2: $(ECO_FINAL_DEF)
 	$(STOP_1.2) gds-stop views-stop
@@ -35,6 +47,7 @@ gds-top-1.2: $(ECO_FINAL_DEF)
 
 $(TOP_1.2_GDS): $(ECO_FINAL_DEF) $(STOP_1.2_DIR)/final.gds $(STOP_1.2_VIEWS)/ring_stop.lef $(TOP_FLOW)/gds.py
 	@mkdir -p $(@D)/logs
+	cp $(ECO_FINAL_DEF) $(TOP_1.2_DIR)/final.def
 	env TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    LEF_FILES="$(TOP_KIT_LEF_FILES) $(STOP_1.2_VIEWS)/ring_stop.lef" \
 	    GDS_FILES="$(TOP_KIT_GDS_FILES) $(STOP_1.2_DIR)/final.gds" \
@@ -43,10 +56,11 @@ $(TOP_1.2_GDS): $(ECO_FINAL_DEF) $(STOP_1.2_DIR)/final.gds $(STOP_1.2_VIEWS)/rin
 	@tail -n 3 $(@D)/logs/gds.log
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 and 1.1 must come out as released. A list
-# with one wrong checksum must be refused.
+# The final DEFs of releases 1.0 and 1.1 must come out as released, and
+# release 1.2's top must be release 1.1's. A list with one wrong checksum must
+# be refused.
 .PHONY: release-checksums
-release-checksums: $(STOP_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_FINAL_DEF)
+release-checksums: $(STOP_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_FINAL_DEF) gds-top-1.2
 	sha256sum --check flow/release-checksums.txt
 	$(call refused,release_checksum_wrong,sha256sum --check tests/cases/release_checksum_wrong/checksums.txt)
 
