@@ -73,3 +73,10 @@ eco-timing-01,eco-paths,52.8,,10.1,,,,d13c4c5
 eco-release-01,make signoff --release,52.8,0.0,10.1,0,0,3081.3,2464007
 drc-windows-04,drc (eco draws),,,,,0,,34e7994
 correlation-02,correlation (eco),52.8,,10.1,,,,34e7994
+power-trial-01,route (clock gates),32.0,0.0,10.7,0,0,,6addcf2
+power-trial-02,route (tree and margins),19.9,0.0,10.9,0,0,,6addcf2
+power-trial-03,route (gates of 4 flops),12.6,0.0,8.1,0,0,,6addcf2
+power-route-01,route,19.3,0.0,10.5,0,0,,6addcf2
+power-signoff-01,signoff --record,19.3,0.0,10.5,0,0,,6addcf2
+power-route-02,route (spare flops on chains),22.5,0.0,10.6,0,0,4587.1,c716837
+power-signoff-02,signoff --record,22.0,0.0,10.6,0,0,4587.1,c716837

@@ -14,6 +14,21 @@ ring_stop,setup_slack_ns,0.020718
 ring_stop,synth_cells,27131
 ring_stop,timed_endpoints,22418
 ring_stop,wire_length_um,216262
+ring_stop_1.2,bench_cresps_per_kcycle,2000
+ring_stop_1.2,bench_snoops_per_kcycle,2000
+ring_stop_1.2,bench_uncontended_latency_cycles,28
+ring_stop_1.2,cell_area_um2,4587.07
+ring_stop_1.2,core_area_um2,6552.25
+ring_stop_1.2,die_area_um2,6929
+ring_stop_1.2,excepted_endpoints,0
+ring_stop_1.2,exceptions,4
+ring_stop_1.2,hold_slack_ns,0.010573
+ring_stop_1.2,period_ns,1
+ring_stop_1.2,power_mw,10.153
+ring_stop_1.2,setup_slack_ns,0.021969
+ring_stop_1.2,synth_cells,26737
+ring_stop_1.2,timed_endpoints,22966
+ring_stop_1.2,wire_length_um,213008
 snoop_ring,bench_cresps_per_kcycle,2000
 snoop_ring,bench_snoops_per_kcycle,2000
 snoop_ring,bench_uncontended_latency_cycles,28
