@@ -28,6 +28,16 @@ power-breakdown:
 	python3 flow/power_breakdown.py --signoff signoff/ring_stop.toml --report build/signoff_stop/report.json \
 	    $(call power_layout,1.0,signoff_stop,flow_stop) $(call power_layout,1.2,signoff_stop_1.2,flow_stop_1.2)
 
+# FLOW AGAINST SIGN-OFF
+# The new tile's ten worst endpoints in the flow's last report beside the
+# slack that its last sign-off run's parasitics give them.
+.PHONY: correlate-1.2
+correlate-1.2:
+	@mkdir -p build/correlation
+	python3 flow/correlate.py --report $(STOP_1.2_DIR)/reports/final_timing.rpt --netlist $(STOP_1.2_DIR)/final.v \
+	    --design $(DESIGN_NAME) --sdc $(STOP_SDC) --parasitics build/signoff_stop_1.2/parasitics \
+	    --slow-libs $(STOP_LIB_FILES) --fast-libs $(STOP_FAST_LIB_FILES) | tee build/correlation/ring_stop_1.2.txt
+
 # EQUIVALENCE OF THE PLACED TILE
 # As for release 1.0's tile, with the clock gates that synthesis inferred.
 .PHONY: eqcheck-stop-1.2

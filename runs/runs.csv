@@ -80,3 +80,4 @@ power-route-01,route,19.3,0.0,10.5,0,0,,6addcf2
 power-signoff-01,signoff --record,19.3,0.0,10.5,0,0,,6addcf2
 power-route-02,route (spare flops on chains),22.5,0.0,10.6,0,0,4587.1,c716837
 power-signoff-02,signoff --record,22.0,0.0,10.6,0,0,4587.1,c716837
+correlation-03,correlation (1.2 tile),22.0,,10.6,,,,d973a67
