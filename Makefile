@@ -295,15 +295,15 @@ include tools/survivor.mk
 # and their final DEFs must equal the released ones. The hand-off views of all
 # releases come next, since sign-off compares the committed views with rebuilt
 # ones. Then the new tile, whose run the top's levels and power checks read,
-# the top, and the own checks. Each configuration runs alone.
+# the own checks, and the top. Each configuration runs alone.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-top
 signoff:
 	$(MAKE) gds-stop views-stop gds-top gds-eco
 	$(MAKE) release-checksums
 	$(MAKE) handoff
 	$(MAKE) signoff-stop-1.2
-	$(MAKE) signoff-top-1.2
 	$(MAKE) checks-1.2
+	$(MAKE) signoff-top-1.2
 
 # The sign-offs of the earlier releases, as they were released.
 signoff-1.0:

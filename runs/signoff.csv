@@ -45,6 +45,22 @@ snoop_ring,setup_slack_ns,0.052799
 snoop_ring,synth_cells,12723
 snoop_ring,timed_endpoints,27149
 snoop_ring,wire_length_um,211382
+snoop_ring_1.2,bench_cresps_per_kcycle,2000
+snoop_ring_1.2,bench_snoops_per_kcycle,2000
+snoop_ring_1.2,bench_uncontended_latency_cycles,28
+snoop_ring_1.2,cell_area_um2,3081.28
+snoop_ring_1.2,core_area_um2,68948.8
+snoop_ring_1.2,die_area_um2,70321.9
+snoop_ring_1.2,excepted_endpoints,718
+snoop_ring_1.2,exceptions,14
+snoop_ring_1.2,hold_slack_ns,0.001376
+snoop_ring_1.2,max_delays_ns,11
+snoop_ring_1.2,period_ns,1
+snoop_ring_1.2,power_mw,89.231
+snoop_ring_1.2,setup_slack_ns,0.033795
+snoop_ring_1.2,synth_cells,12732
+snoop_ring_1.2,timed_endpoints,27149
+snoop_ring_1.2,wire_length_um,211434
 snoop_ring_eco,bench_cresps_per_kcycle,2000
 snoop_ring_eco,bench_snoops_per_kcycle,2000
 snoop_ring_eco,bench_uncontended_latency_cycles,28
