@@ -647,6 +647,88 @@ hold beside release 1.0) and eco-release-01 (``make signoff`` under the
 release bars from a clean clone of commit 2464007, in which all three
 sign-off runs passed and the final DEFs repeated bit for bit).
 
+Revision 1.2
+------------
+
+Release 1.2 lays out the tile again for power, with the same RTL, function,
+outline, pins, pin order and abstract, and puts it under release 1.1's routed
+top, which does not change. Each tile draws 10.15 mW at the sign-off
+workload against 12.15 mW in release 1.0 (power-signoff-02), and the top
+89.2 mW against 105.2 mW (top12-signoff-01). The causes and fixes are in
+the tile power notes.
+
+What changes for the chip team:
+
+- The tile's Liberty views at SS, TT and FF (``views/release-1.2``), its
+  constraints and its netlists, SPEF and GDS. The top's GDS carries the new
+  tile, and the top's own views are release 1.1's.
+- The tile's flops are clock-gated by enable. Synthesis inferred 244 gates
+  (``ICGx1_ASAP7_75t_R``, named ``clockgate$_N``) beside the table's 96. Their
+  test enable is ``scan_en``, so every flop shifts in ``shift`` mode.
+- 300 spare cells in 15 groups, on a grid of five columns and three rows over
+  the core, placed and locked. Each group holds four ``INVx2``, two
+  ``BUFx2``, three ``NAND2x1``, three ``NOR2x1``, two ``AOI22x1``, two
+  ``OAI22x1``, one ``AO22x1`` (a multiplexer with an inverter on the select,
+  since the library has no two-input multiplexer) and two ``SDFHx1``, all in
+  RVT. Their area is 35.9 um2 and their leakage 0.03 uW at TT.
+
+================================ ======================================
+Object                           Name
+================================ ======================================
+group at column c, row r         ``spare_c_r_*`` (c 0 to 4 from the west,
+                                 r 0 to 2 from the south)
+spare cell k of a group          ``spare_c_r_k``, k 0 to 18 in the order
+                                 above
+tie-low cell of a group          ``spare_c_r_tie``
+its net, on every spare input    ``spare_c_r_low``
+================================ ======================================
+
+Every input of a spare gate reads its group's tie-low cell, and every output
+is open. The spare flops are clocked by ``clk`` and sit on the scan chains
+(their ``SI``, ``SE`` and ``QN``), with ``D`` tied low. A metal-only change
+can therefore rewire any of them. The flops count in the tile's clock power
+(35 uW for the 30 of them).
+
+What does not change: function, registers, ports, pins and their order, the
+LEF abstract (byte for byte release 1.0's, checked by ``make gds-top-1.2``),
+the UPF, the top's database and constraints, and the scan chain ports.
+Timed with the new tile's views, the top's setup at SS falls from +52.8 to
++33.8 ps and its hold at FF from +10.1 to +1.4 ps, on the stops' ports and
+the top's scan inputs into them (top12-signoff-01). Both still pass, and the
+top was not changed for them. The chains are 30 flops
+longer in all, by the spare flops (1,316, 1,316, 1,316 and 1,315 flops).
+
+================================ ======================== ========================
+Figure                           Release 1.0              Release 1.2
+================================ ======================== ========================
+tile power at TT, workload       12.15 mW                 10.15 mW
+clock power of the tile          2.43 mW                  2.23 mW
+setup at SS / TT / FF, func      +20.7 / +57.2 / +75.1 ps +22.0 / +59.6 / +80.6 ps
+hold at SS / TT / FF, both modes +31.0 / +20.3 / +11.4 ps +28.9 / +18.8 / +10.6 ps
+setup at SS, shift               +9,020.7 ps              +9,022.0 ps
+mean clock arrival, SS / FF      183.1 / 99.1 ps          199.6 / 106.0 ps
+cells after synthesis            27,131                   26,737
+cells placed / routed            30,267 / 32,575          29,852 / 32,377
+clock gates                      96                       340
+hold cells / repair buffers      2,206 / 1,917            2,167 / 1,556
+spare cells                      0                        300
+SLVT share                       16.0%                    16.1%
+static drop on VDD_RING, tile    0.33%                    0.26%
+flat setup at SS / hold at FF    +29.5 / +10.1 ps         +33.4 / +7.9 ps
+================================ ======================== ========================
+
+The tile figures are power-signoff-02's, and the flat figures are
+checks-1.2's against release 1.1's (eco-release-01). The tile's registers
+sit later behind its clock pin, because most of them now hang behind a
+clock gate, and the top is balanced to release 1.0's arrival. Flat hold at
+FF therefore falls by 2.2 ps, on a scan input that the top drives into stop
+3.
+
+Release 1.2's final DEF checksums are 50512a9a618127e6f40079909c9cd1614c7c64ef796f9a7770dd9ee026bd55df (tile) and release 1.1's
+3fc7abc89cdbef6cb58d3c218479ff0c24397d915046543eb149fbd927e5d4a9 (top).
+``make handoff`` builds ``build/handoff_1.2``, whose text views are
+committed in ``views/release-1.2``.
+
 Open items and known weaknesses
 -------------------------------
 
@@ -673,7 +755,9 @@ Open items and known weaknesses
   Survivors of the earlier draws).
 - Hold margins at FF are about 10 ps: +11.4 ps inside the tile on a scan
   input (stop-signoff-06), +10.1 ps in the top (top-signoff-06) and +10.1 ps
-  in flat timing (checks-final).
+  in flat timing (checks-final). With release 1.2's tile they are +10.6 ps
+  in the tile (power-signoff-02), +1.4 ps in the top on its scan inputs into
+  the stops (top12-signoff-01) and +7.9 ps in flat timing (checks-1.2).
 - The tile's netlist is not fully proven equal to the RTL. 2,008 of its
   16,342 compare points rest on 20,000 random cycles (stop-signoff-06).
 - The top's static drop is an estimate, because each stop draws the power

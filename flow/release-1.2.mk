@@ -74,6 +74,17 @@ release-checksums: $(STOP_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_FINAL_DEF) gds-top-1
 	sha256sum --check flow/release-checksums.txt
 	$(call refused,release_checksum_wrong,sha256sum --check tests/cases/release_checksum_wrong/checksums.txt)
 
+# PICTURE
+.PHONY: picture-stop-1.2
+picture-stop-1.2: runs/ring_stop_1.2.png
+
+runs/ring_stop_1.2.png: $(STOP_1.2_DIR)/final.def flow/picture.tcl
+	env LEF_FILES="$(STOP_LEF_FILES)" DEF_FILE=$(STOP_1.2_DIR)/final.def IMAGE_WIDTH=800 \
+	    OUTPUT_IMAGE=$(STOP_1.2_DIR)/ring_stop.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	    > $(STOP_1.2_DIR)/logs/12_picture.log 2>&1 || { tail -n 20 $(STOP_1.2_DIR)/logs/12_picture.log; exit 1; }
+	convert $(STOP_1.2_DIR)/ring_stop.png -colors 64 PNG8:$@
+	@ls -l $@
+
 # SIGN-OFF
 # The tile's run comes first, since the top's power and levels checks read it.
 .PHONY: signoff-stop-1.2 signoff-top-1.2 signoff-1.2
