@@ -705,7 +705,8 @@ tile power at TT, workload       12.15 mW                 10.15 mW
 clock power of the tile          2.43 mW                  2.23 mW
 setup at SS / TT / FF, func      +20.7 / +57.2 / +75.1 ps +22.0 / +59.6 / +80.6 ps
 hold at SS / TT / FF, both modes +31.0 / +20.3 / +11.4 ps +28.9 / +18.8 / +10.6 ps
-setup at SS, shift               +9,020.7 ps              +9,022.0 ps
+setup at SS / TT / FF, shift     +9,020.7 / +9,057.2 /    +9,022.0 / +9,059.6 /
+                                 +9,075.1 ps              +9,080.6 ps
 mean clock arrival, SS / FF      183.1 / 99.1 ps          199.6 / 106.0 ps
 cells after synthesis            27,131                   26,737
 cells placed / routed            30,267 / 32,575          29,852 / 32,377
