@@ -83,3 +83,4 @@ power-signoff-02,signoff --record,22.0,0.0,10.6,0,0,4587.1,c716837
 correlation-03,correlation (1.2 tile),22.0,,10.6,,,,d973a67
 top12-signoff-01,signoff --record (fail),33.8,0.0,1.4,0,0,3081.3,806a12b
 drc-windows-05,drc (tile draws),,,,,0,,d973a67
+release-1.2-01,make signoff --release (top fails on frozen),22.0,0.0,10.6,0,0,4587.1,f32e277
