@@ -287,23 +287,25 @@ correlate:
 include flow/handoff.mk
 include flow/eco.mk
 include flow/release-1.2.mk
+include flow/release-1.3.mk
 include tools/survivor.mk
 
 # WHOLE SIGN-OFF
-# make signoff signs off release 1.2. The layouts of releases 1.0 and 1.1 are
-# built on the way, since 1.2's top is 1.1's and 1.1's is 1.0's after the ECO,
-# and their final DEFs must equal the released ones. The hand-off views of all
-# releases come next, since sign-off compares the committed views with rebuilt
-# ones. Then the new tile, whose run the top's levels and power checks read,
-# the own checks, and the top. Each configuration runs alone.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-top
+# make signoff signs off release 1.3. The layouts of releases 1.0 to 1.2 are
+# built on the way, since 1.3's tile keeps 1.0's abstract and its top keeps
+# the outline and pins of 1.1's, and their final DEFs must equal the released
+# ones. The hand-off views of all releases come next, since sign-off compares
+# the committed views with rebuilt ones. Then the new tile, whose run the
+# top's levels and power checks read, the own checks, and the top. Each
+# configuration runs alone.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-top
 signoff:
-	$(MAKE) gds-stop views-stop gds-top gds-eco
+	$(MAKE) gds-stop views-stop gds-top gds-eco gds-top-1.2
 	$(MAKE) release-checksums
 	$(MAKE) handoff
-	$(MAKE) signoff-stop-1.2
-	$(MAKE) checks-1.2
-	$(MAKE) signoff-top-1.2
+	$(MAKE) signoff-stop-1.3
+	$(MAKE) checks-1.3
+	$(MAKE) signoff-top-1.3
 
 # The sign-offs of the earlier releases, as they were released.
 signoff-1.0:
@@ -316,6 +318,14 @@ signoff-1.0:
 signoff-1.1: signoff-1.0
 	$(MAKE) signoff-eco
 	$(MAKE) checks-eco
+
+signoff-1.2:
+	$(MAKE) gds-stop views-stop gds-top gds-eco
+	$(MAKE) release-checksums
+	$(MAKE) handoff
+	$(MAKE) signoff-stop-1.2
+	$(MAKE) checks-1.2
+	$(MAKE) signoff-top-1.2
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-signoff
