@@ -221,3 +221,4 @@ flat-timing: $(if $(wildcard $(CHECK_TOP_SPEF)),,$(CHECK_FLAT_DIR)/top_estimated
 	    ( $(call flat_session,$$mode,$${corner},$(CHECK_FLAT_DIR)/$$run.rpt,,$(CHECK_FLAT_DIR)/$$run.log) ) || failed=1; \
 	done; test $$failed = 0
 	$(call refused,flat_period_cut,$(call flat_session,func,SS,$(CHECK_FLAT_DIR)/period_cut.rpt,$(flat_cut_case),$(CHECK_FLAT_DIR)/period_cut.log))
+include checks/power_flops.mk
