@@ -14,7 +14,8 @@ Parameters
 Name            Value   Meaning
 =============== ======= ==========================================================
 ``IFT_DEPTH``   48      in-flight table entries per rail, a multiple of 8
-``N_OUT``       6       ``IFT_DEPTH / 8``, own requests outstanding per rail
+``N_OUT``       6       ``IFT_DEPTH / 8``, own requests per rail without their combined
+                        response delivered (``N_OUT`` + 2 without their outcome sent)
 ``QUEUE_DEPTH`` 4       injection queue entries per rail, and agent request credits
 ``CREDITS``     4       initial snoop, answer and combined-response credits per rail
 ``WINDOW``      4       cycles from snoop valid at the output to the last answer cycle
@@ -144,7 +145,7 @@ Bits    Field        Meaning
 8       granted      the request is granted
 9       shared       some snooper holds the line shared
 10      owner_valid  some snooper owns the line
-13:11   owner_stop   its stop number
+13:11   owner_stop   its stop number, 0 without ``owner_valid``
 14      error        an error was merged into the response
 15      timeout      some snooper timed out
 ======= ============ =======================================================
@@ -166,7 +167,10 @@ full rate.
 ============ ============== ======= ==========================================
 Transfer     Credit holder  Initial Credit returned when
 ============ ============== ======= ==========================================
-request      agent          4       the request leaves the injection queue
+request      agent          4       the request is inserted; ``req_credit``
+                                    is valid in the cycle after (cycle 2 for
+                                    a request valid at the input in cycle 0
+                                    on an idle rail)
 snoop        stop           4       the agent has taken the snoop
 answer       agent          4       the stop has taken the answer (next cycle)
 combined     stop           4       the agent has freed a response buffer
@@ -197,7 +201,8 @@ no later than ``WINDOW`` cycles after the snoop was valid at the output.
 * A stop without a snoop credit answers retry itself and delivers nothing.
 * A stop whose delivery is disabled answers null itself and delivers nothing.
 * A missing answer is recorded as timeout and taken as retry.
-* An answer after the window, or a second answer to one snoop, is discarded.
+* An answer one cycle after the window, or a second answer to one snoop, is
+  discarded. An agent must never answer later.
 
 One cycle after the stop takes an answer, ``lresp_credit`` returns the credit
 with the qualified claim. The claim is judged against the agent's own request
@@ -214,6 +219,9 @@ inserted 8 or more cycles before            win
 A request is outstanding for claims (in its claim interval) from insertion
 until its combined response leaves the block and, if it was granted, until
 the cycle before its ``ocm_back`` pulse leaves the block, whichever is later.
+The interval includes its last cycle. A snoop that reaches the stop in the
+cycle in which the combined response is valid at the output, or in the cycle
+before the ``ocm_back`` pulse, is inside it.
 An agent sets the claim, with the request's tag, in its answer to every snoop
 of the line that it is given while its own request to the line is queued in
 the agent, in flight, or granted with its ``ocm_back`` pulse not yet
@@ -225,10 +233,10 @@ Combined responses
 The originating stop grants its request when the merged response holds no
 retry, no win, no error and no crossing bit of a stop numbered below the
 originator. An answer whose claim is judged win adds the win bit and
-neither ``owner_valid`` nor ``shared``. Two or more owner answers set
-``error`` only when none of them carries a win claim: an old owner that the
-granted outcome has not reached yet and the new owner, still in its claim
-interval, may both answer owner. Otherwise the agent is answered with ``granted`` low and must
+neither ``owner_valid`` nor ``shared``. Two or more owner answers without a
+win claim set ``error``. An old owner that the granted outcome has not reached
+yet and the new owner, still in its claim interval, may both answer owner,
+and the new owner's win claim drops its owner bit. Otherwise the agent is answered with ``granted`` low and must
 reissue. Combined responses wait at the stop in a queue of ``N_OUT`` entries
 per rail until a combined-response credit is held. They leave in the order in
 which the responses completed their lap, which need not be the order of the
@@ -288,6 +296,8 @@ down starts, and it rises when the ring is up with its configuration loaded.
 * A fall of ``agt_ready`` followed by its rise cancels every request whose
   combined response was not delivered, with every pending snoop and answer.
   Agents reissue the cancelled requests and start their credit counts again.
+* A power-down asked during a power-up lets the power-up run until the stops
+  are released, then drains and shuts the ring without raising ``agt_ready``.
 
 Regulator port:
 
@@ -318,12 +328,16 @@ Resets
 Reset            What it does alone
 ================ ===================================================================
 ``rst_n``        resets the ``clk`` side of the top: clamps enabled, ``stop_rst``
-                 asserted, ``pwr_ring_req`` low, ``agt_ready`` low. After release
-                 the sequencer waits for ``pwr_ring_good`` low, powers the ring up,
-                 reloads the shadow registers from the APB block and raises
+                 asserted, ``pwr_ring_req`` low, ``agt_ready`` low, and
+                 ``MCHK_STATUS`` and the counters cleared. After release the
+                 shadow registers reload from the APB block, and the sequencer
+                 waits for ``pwr_ring_good`` low, powers the ring up and raises
                  ``agt_ready``. Requests outstanding are cancelled.
-``presetn``      resets the APB registers to their reset values. The shadows and
-                 the running ring keep their values until the next APB write.
+``presetn``      resets the APB registers to their reset values. The shadows,
+                 ``MCHK_STATUS``, the counters and the running ring are not
+                 touched, and the next write transfers only its own register. A
+                 read of ``MCHK_STATUS`` or a counter before the next snapshot
+                 returns 0. A write whose transfer ``presetn`` cuts may be lost.
 stop reset       reset of every stop in one cycle, held 16 cycles in each power-up.
 ================ ===================================================================
 
@@ -346,29 +360,46 @@ Offset Name              Acc  Reset      Fields
 ====== ================= ==== ========== ===================================================
 0x000  RING_ID           RO   0x52490828 identification
 0x004  PWR_CTRL          RW   0          [0] off: 1 asks for power-down, 0 for power-up
-0x008  PWR_STATUS        RO   0          [0] ring up (``agt_ready``), [1] sequence busy
+0x008  PWR_STATUS        RO   0          [0] ring up (``agt_ready``), [1] sequence busy:
+                                         set except while the ring is up, or off,
+                                         as ``PWR_CTRL`` asks
 0x00C  SNOOP_EN          RW   0xFF       [7:0] snoop delivery enabled, bit per stop
-0x010  DRAIN_LIMIT       RW   0x400      [15:0] cycles allowed for the drain
+0x010  DRAIN_LIMIT       RW   0x400      [15:0] cycles allowed for the drain, counted
+                                         from the fall of ``agt_ready``, the grace
+                                         cycles included. 8 or more: below 8 every
+                                         drain times out, even of an idle ring
 0x014  SETTLE_COUNT      RW   0x80       [15:0] cycles after ``pwr_ring_good`` rises
-                                         (reset 0x40 in revision 1.0)
+                                         (reset 0x40 in revision 1.0). A write
+                                         that takes effect during the settling
+                                         count applies to it
 0x018  MCHK_STATUS       W1C  0          [7:0] machine check by stop, [8] drain timeout
 0x01C  IRQ_ENABLE        RW   0          [8:0] as MCHK_STATUS; ``apb_irq`` is the OR of both
 0x020  ERR_INJ           RW   0          [2:0] stop, [3] rail, [4] partial response,
                                          [11:5] bit A, [12] flip A, [19:13] bit B,
                                          [20] flip B, [21] flip control parity
-0x024  ERR_INJ_GO        WO   --         [0] 1 arms one injection with ERR_INJ
+0x024  ERR_INJ_GO        WO   --         [0] 1 arms one injection with ERR_INJ;
+                                         reads 0
 0x040  CE_COUNT0..7      RO   0          [15:0] corrected errors at stop N, at 0x040 + 4N,
                                          saturating
-0x060  TIMEOUT_COUNT0..7 RO   0          [15:0] answer timeouts at stop N, at 0x060 + 4N
+0x060  TIMEOUT_COUNT0..7 RO   0          [15:0] answer timeouts at stop N, at 0x060 + 4N,
+                                         saturating
 ====== ================= ==== ========== ===================================================
 
 Writes reach the ``clk`` domain by handshake, so a written value takes effect
 within 12 ``pclk`` cycles. Counters and machine-check bits are read through a
 snapshot that the ``clk`` domain renews continuously, so a read may lag by up
-to 12 ``pclk`` cycles. An armed injection flips the chosen bits of the next
-request (or partial response) that the chosen stop sends on the chosen rail.
+to 12 ``pclk`` cycles. An armed injection flips the chosen bits of the next valid
+request (or partial response) that leaves the chosen stop on the chosen rail,
+whether the stop inserts, forwards, launches or merges it. A bit number beyond
+the message flips nothing and still uses the injection up. A stop holds one
+armed injection: a second ``ERR_INJ_GO`` before it fires replaces it, and a
+power-down or ``rst_n`` drops it, so a GO written while the ring is off arms
+nothing.
+
 A machine check is raised by an uncorrectable error, any corrected error in
-the originator or tag, a control parity error or an outcome parity error.
+the originator or tag, a control parity error or an outcome parity error. A
+machine check raised while a write of 1 to its bit is crossing may be cleared
+with it.
 
 Test ports
 ----------

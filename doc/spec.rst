@@ -113,7 +113,10 @@ Request rail
 
 Each stop has one slot register per rail, so a rail has eight slots. Slot
 *s* is the home slot of stop *s*. After reset stop *s* holds slot *s*, empty,
-and the slots move on by one stop each cycle.
+and the slots move on by one stop each cycle. In the first cycle with
+``stop_rst`` low, which is the cycle in which ``agt_ready`` rises, each stop
+holds its home slot, empty. Slot *s* therefore arrives at stop *s* 7, 15,
+23 ... cycles later.
 
 - **Forwarding.** A stop forwards an arriving request one cycle after it
   arrives. Forwarding and removal use the raw valid and originator bits, so a
@@ -124,8 +127,9 @@ and the slots move on by one stop each cycle.
   straight to the insertion mux. A stop takes an empty slot whose home is
   another stop only when it has no request outstanding on the rail, or when
   its queue head has waited 8 cycles. Its own home slot it may always take.
-  The wait counts from the cycle in which the request reaches the head of the
-  queue.
+  The wait counts the cycles in which the request is at the head of the
+  queue and the stop has fewer than ``N_OUT`` requests outstanding and a free
+  record. It starts again from 0 while the stop is at its limit.
 - **Why borrowing is limited.** With free borrowing, a staggered start locks
   each rail at 5 requests per 48 cycles per stop (1,666 per kcycle over both
   rails). A stop released from its outstanding limit takes a run of empty
@@ -140,17 +144,23 @@ and the slots move on by one stop each cycle.
   slot's home stop, which may refill it in the same cycle. Under saturation
   each stop therefore refills its home slot once per lap, and each rail
   carries one request per cycle.
-- **Reserve.** When the head of a stop's queue has waited 16 cycles for a
-  slot (with fewer than ``N_OUT`` outstanding), the stop sets the reserve bit
+- **Reserve.** When the head of a stop's queue has waited 16 cycles, counted
+  as for insertion, the stop sets the reserve bit
   of its home slot as the slot passes occupied. Once that slot is freed, only
   its home stop may take it, and that stop clears the bit. The wait for
   insertion is then bounded.
 - **Outstanding limit.** A stop may have at most ``N_OUT = IFT_DEPTH / 8``
   requests outstanding per rail. A request counts from its insertion until its
-  combined response has been delivered to the agent and its outcome has been
-  sent. Each stop's table holds at most one entry for each request
-  outstanding on its rail, so it holds at most 8 x ``N_OUT`` = ``IFT_DEPTH``
-  entries and cannot overflow.
+  combined response has been delivered to the agent, when the last table
+  entry that it holds on the ring is freed. Each stop's table holds at most
+  one entry for each request outstanding on its rail, so it holds at most
+  8 x ``N_OUT`` = ``IFT_DEPTH`` entries and cannot overflow.
+- **Unsent outcomes.** A stop may also have at most ``N_OUT`` + 2 requests per
+  rail whose outcome has not been sent, and its outcome queue has as many
+  places. Under full load an outcome can wait several cycles for a free side
+  band, and if that wait counted against ``N_OUT``, a stop would reach its
+  limit as its home slot passed and the slot would go round empty. Both
+  counts are zero for the borrowing rule's "no request outstanding".
 
 Legal traffic stays well below these bounds. A snooper's entry lives from the
 request's arrival until its partial response leaves stage 2, which is 27 - 3d
@@ -160,17 +170,17 @@ one request reaches a stop per cycle and rail, and a stop with requests
 outstanding inserts about once a lap, so each originator holds about one
 entry per 8 cycles of that lifetime. The tile bench reaches 17 snoop entries
 per rail (20 with the stop's own records) with stops that count the wait as
-above, and 22 (25) when its model stops count it from the request's arrival
+above, and 25 (27) when its model stops count it from the request's arrival
 in the queue, against 48. If a table were ever full, the stop would deliver
 nothing for an arriving snoop, as if it held no snoop credit (seen in a
 bench run that breaks the outstanding limit on purpose).
 
-Own-request records follow the same reasoning. A record outlives its
-request's outstanding time by at most 23 cycles (a granted request's record
-closes 8 cycles after its outcome leaves and is kept 15 more), and in that
-time the stop inserts at most 4 more requests. A rail therefore holds at most
-``N_OUT`` + 4 = 10 of its 12 records, and the bench reaches 9. A stop with no
-free record keeps its queue head waiting, which costs throughput only.
+Own-request records are bounded by the stop itself, since it inserts only
+while it has a free record. A record lives until 15 cycles after its claim
+interval closes and its outcome is back, which at full rate is about 50
+cycles after insertion, so about 7 of a rail's 12 records are in use. The
+tile bench reaches 10. A stop with no free record keeps its queue head
+waiting, which costs throughput only.
 
 Snoop delivery and the in-flight table
 --------------------------------------
@@ -197,9 +207,9 @@ own request, since its own-request record serves that purpose. Lookup is by
 - The stop takes an answer in the cycle after it reaches the block input and
   writes it into the entry. One cycle later it returns the answer credit with
   the qualified claim.
-- An answer after the window, or a second answer to one handle, is discarded.
-  Its credit is still returned, with claim none, so that the agent's count
-  stays right.
+- An answer one cycle after the window, or a second answer to one handle, is
+  discarded. Its credit is still returned, with claim none, so that the
+  agent's count stays right. An agent must never answer later.
 - An entry is freed when its partial response leaves stage 2 of the merge,
   when the last snooper launches, and at the originator when the combined
   response is delivered.
@@ -238,10 +248,8 @@ keeps a record of each request it has inserted (tag, insertion cycle, whether
 its combined response has left and was granted, whether its outcome was sent
 and is back, and the cycle in which its claim interval closed) for at least
 6 cycles after the close. The RTL keeps it 15 cycles after the close, and
-never before the outcome is back. At most ``N_OUT`` records belong to
-outstanding requests. A request's record closes at least 36 cycles after its
-insertion, so at most ``N_OUT`` more are in their last 15 cycles, which gives
-2 x ``N_OUT`` records per rail. A stop inserts only while it has a free record.
+never before the outcome is back. A rail has 2 x ``N_OUT`` records, and a
+stop inserts only while it has a free record.
 
 An agent may reuse a tag as soon as the claim interval of the older request
 has closed, while the older record is still kept. The newer request is then
@@ -467,8 +475,9 @@ APB block and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The APB register block runs on ``pclk``. It holds configuration, power
-control, error capture, error injection and interrupt status (the interface
-note, section APB).
+control, error injection and interrupt enables, and the snapshot of status
+and counters that APB reads (the interface note, section APB).
+``MCHK_STATUS`` and the counters themselves are kept on ``clk``.
 
 - Configuration crosses to ``clk`` by a handshake into shadow registers,
   which drive the stops' ``cfg_*`` inputs. Each write transfers only the
@@ -731,8 +740,10 @@ At full rate a stop inserts one request per rail every 8 cycles, in its home
 slot. It then needs as many requests outstanding as its round trip divided by
 8, so the rate holds while the round trip stays under 8 x ``N_OUT`` cycles.
 Without contention a request counts from its insertion in cycle 1 to its
-delivery and outcome in cycle 28, 27 cycles. Waits for partial-response slots,
-credits and side bands add to this under load.
+delivery in cycle 28, 27 cycles. Waits for partial-response slots and
+credits add to this under load. The wait of the outcome for a side band
+counts only against the separate limit of ``N_OUT`` + 2 unsent outcomes
+(Request rail), which leaves two more laps for it.
 
 ============= ======= ============== =============== ==========================
 IFT_DEPTH     N_OUT   8 x N_OUT      Margin over 27  Cycle model
@@ -743,7 +754,10 @@ IFT_DEPTH     N_OUT   8 x N_OUT      Margin over 27  Cycle model
 ============= ======= ============== =============== ==========================
 
 At 32 the outstanding limit binds before the rails are full. Both 40 and 48
-reach full rate, and 48 is built for the cell count.
+reach full rate, and 48 is built for the cell count. The eight-tile bench
+reaches 2,000 snoops and combined responses per 1,000 cycles at 40 and at 48
+in each of 240 start orders, with buffers freed at once and up to 2 cycles
+late, and the top bench at 48 in each of 121 orders of the staggered runs.
 The cycle model started its agents at different times, the case that first
 lost throughput, and reached full rate only once the originator could reuse
 the partial-response slot that it frees. The sustained workload starts its
