@@ -3,7 +3,7 @@ Project checks
 
 The sign-off command judges most of the ring, but it does not look at power
 domains, scan chains, flat timing across the two levels or the floorplan
-targets of the specification. Six checks of the project's own cover these,
+targets of the specification. Seven checks of the project's own cover these,
 which read the files that the flows of both levels write and never start a
 flow. They run from ``make checks`` (the fragment ``checks/checks.mk``)
 outside CI, and each one also runs its bad case from ``tests/cases`` and
@@ -77,6 +77,30 @@ on the top netlist, with the stops as their netlist (or as RTL with
 The benches are those of the RTL and are described in the testbench notes.
 A run passes when its last line is ``BENCH PASS`` and no line holds
 ``BENCH FAIL``.
+
+Always-on flops through the supply cycle (``make check-power-flops``)
+-----------------------------------------------------------------------
+
+The supply cycle of ``power_x_tb`` runs again under
+``checks/power_flops_tb.sv``, which samples every sequential cell of the top
+outside the eight stops a quarter cycle after each rising edge of ``clk``,
+from the fall of ``pwr_ring_req`` to the end of the run. Any unknown bit
+fails the run, with the instance named. ``checks/power_flops.py`` reads the
+list from the netlist under test at each run, through the kit's Liberty, and
+writes it into the build folder. The 8 clock gates are sequential cells too,
+and for each the check watches its latch as well as its output, since the
+output reads 0 whenever the clock is low. The run reports how many cells it
+watched, and the check fails when the list is empty, when the netlist does not
+hold exactly eight stops, when a connected cell has no Liberty, or when the
+count or the final line is missing from the log. The outputs-only check above
+still runs, and must pass on the bad case ``snapshot_flop_unknown``, so that
+the case keeps showing an unknown that only this check catches.
+
+The watch wants the stops as netlist. A stop's ``sts_idle`` in RTL is a
+register, which keeps the bench's forced unknown for one cycle after the
+force is released at the end of the stop reset, when the isolation is already
+open, so every ``stop_idle_seen`` flop of the top would read unknown for a
+cycle that a stop netlist never shows.
 
 Scan shift (``make check-scan``)
 --------------------------------
@@ -154,6 +178,10 @@ clamp_into_register   a status register of the top fed from ``sts_ce`` of      s
                       stop 5                                                   outside its clamps
 clamp_enable_open     the enable inputs of ``u_port_clamp6`` tied to 0         no enable state clamps every output
 clamp_enable_tied     the same on ``u_port_clamp2``, in the power cycle        agent outputs of stop 2 not clamped
+snapshot_flop_unknown the data input of ``go_fields[5]`` in the APB block,     unknown at always-on flop
+                      the copy of ``ERR_INJ`` at a GO write, tied to x; no
+                      output and no read shows it
+flops_none            a top netlist without a flop                             no flop found
 reset_lost            the ``agt_ready`` register loaded with x                 unknown ``agt_ready`` after reset
 scan_link_broken      the scan input of one table flop of the stop tied to 0   one of four chains fails
 targets_top_layer     top settings with ``MAX_ROUTING_LAYER=M8``               top routing setting
@@ -241,6 +269,13 @@ bad case against the released RTL         differs, ``presp_out_data``   2.5 s
                                           bit 26, trace cycle 16
 ========================================= ============================= ======
 
+
+The own checks of release 1.3 ran on its routed top and tile
+(``runs/checks-1.3.txt``, run checks-1.3) and all passed, every bad case
+refused. The supply cycle watched 3,128 always-on cells (3,120 flops and 8
+clock gates, 3,136 bits) for 3,330 cycles with no unknown. Flat timing gives
++34.3 ps of setup at SS and +10.7 ps of hold at FF in func, the stop fills
+62.28% of its core at sizing, and its SLVT share is 17.5%.
 
 Limits
 ------

@@ -730,6 +730,84 @@ Release 1.2's final DEF checksums are 50512a9a618127e6f40079909c9cd1614c7c64ef79
 ``make handoff`` builds ``build/handoff_1.2``, whose text views are
 committed in ``views/release-1.2``.
 
+Revision 1.3
+------------
+
+Release 1.3 repairs two faults that show at the block's ports, in one change
+that was laid out once. Both levels were laid out again from the patched RTL:
+the tile with release 1.2's settings, as a drop-in with release 1.0's
+abstract, and the top with its own settings and the new tile's views.
+
+- **Configuration over ``presetn``.** After ``presetn`` alone, the next write
+  of any register transferred every configuration register from the APB
+  block, which ``presetn`` had reset, so stops taken out of snooping got
+  snoops again, a ring switched off by ``PWR_CTRL`` powered up, and
+  ``DRAIN_LIMIT`` and ``SETTLE_COUNT`` fell back to their reset values. Each
+  transfer now carries a mask of the registers written since the last one,
+  all set for the reload after ``rst_n``, and the ``clk`` side loads only
+  those shadows (the specification, Resets; the interface note, Resets).
+- **Full rate under staggered starts.** A stop counted a request against
+  ``N_OUT`` until its outcome was sent as well as its combined response
+  delivered. Under full load an outcome can wait several cycles for a side
+  band, so a stop could be at its limit as its home slot passed, and that
+  slot went round the ring empty. Some start orders settled at 1,959 to
+  1,998 snoops per 1,000 cycles. A request now counts against ``N_OUT`` until
+  its combined response is delivered, which bounds the table and the
+  combined-response queue as before, and the requests whose outcome has not
+  been sent are counted apart, up to ``N_OUT`` + 2, with two more places in
+  the outcome queue (the specification, Request rail).
+
+What changes for the chip team:
+
+- Every view of both levels but the abstracts and the UPF: the tile's Liberty
+  at SS, TT and FF and its constraints (``views/release-1.3``), and both
+  levels' netlists, SPEF and GDS, and the top's constraints.
+- Agents may free combined-response buffers late and start at any time, and
+  the ring still carries two snoops and two combined responses per cycle.
+- Software may rely on ``presetn`` alone to leave the ring as configured. A
+  read after ``presetn`` still returns the reset values until each register
+  is written again.
+
+What does not change: ports, pins and their order at both levels, the
+outlines, the tile's abstract (byte for byte release 1.0's, checked by
+``make gds-top-1.3``), the UPF, the register map, the uncontended latency of
+28 cycles and the spare cells of release 1.2. The top's frozen check found
+its ports, pins, pin order and outline unchanged against release 1.1's top
+(repair-signoff-04).
+
+================================ ======================== ========================
+Figure                           Release 1.2              Release 1.3
+================================ ======================== ========================
+tile power at TT, workload       10.15 mW                 10.00 mW
+top power at TT, workload        89.2 mW                  88.4 mW
+setup at SS, ``func``, tile      +22.0 ps                 +19.8 ps
+hold at FF, tile                 +10.6 ps                 +10.7 ps
+setup at SS, ``func``, top       +33.8 ps                 +59.4 ps
+hold at FF, top                  +1.4 ps                  +10.9 ps
+flat setup at SS / hold at FF    +33.4 / +7.9 ps          +34.3 / +10.7 ps
+mean clock arrival in the tile,  199.6 / 106.0 ps         224.9 / 118.4 ps
+SS / FF
+tile registers / cells after     5,233 / 26,737           5,279 / 26,932
+synthesis
+tile utilization at sizing       61.9%                    62.3%
+top cells after synthesis /      12,740 / 27,211          12,879 / 27,435
+routed
+static drop on VDD_RING, top /   1.43% / 0.26%            1.42% / 0.25%
+tile
+================================ ======================== ========================
+
+The release 1.2 figures are top12-signoff-01, power-signoff-02 and
+checks-1.2; the release 1.3 figures are repair-signoff-03 (tile),
+repair-signoff-04 (top) and checks-1.3. The top was balanced to the new
+tile's clock arrival, which is why its hold at FF is back near release 1.0's
+margin.
+
+Release 1.3's final DEF checksums are
+c0751e1f82ea886fbc1710112281e1574364c4767ebe165bc5cd7c84c254ce16 (tile) and
+abbb5fb3ca56a071a364c4877f76c47452fe0e1fcea05a2518a4dbb3c6b3eac9 (top).
+``make handoff`` builds ``build/handoff_1.3``, whose text views are committed
+in ``views/release-1.3``.
+
 Open items and known weaknesses
 -------------------------------
 
