@@ -84,3 +84,12 @@ correlation-03,correlation (1.2 tile),22.0,,10.6,,,,d973a67
 top12-signoff-01,signoff --record (fail),33.8,0.0,1.4,0,0,3081.3,806a12b
 drc-windows-05,drc (tile draws),,,,,0,,d973a67
 release-1.2-01,make signoff --release (top fails on frozen),22.0,0.0,10.6,0,0,4587.1,f32e277
+repair-route-01,route (tile of release 1.3),23.2,0.0,10.7,0,0,4599.6,b14010e
+repair-route-02,route (top of release 1.3),57.4,0.0,11.1,0,0,3129.2,b14010e
+repair-bench-01,bench (refused on release 1.2 and start-order sweeps),,,,,,,eb0a48b
+repair-signoff-01,signoff --record (fail: eight-tile bench in the mutant check),19.8,0.0,10.7,0,0,4599.6,ee320c8
+repair-signoff-02,signoff --record (survivor in the outcome queue),19.8,0.0,10.7,0,0,4599.6,ee320c8
+repair-signoff-03,signoff --record,19.8,0.0,10.7,0,0,4599.6,eb0a48b
+repair-signoff-04,signoff --record,59.4,0.0,10.9,0,0,3129.2,eb0a48b
+checks-1.3,own checks,34.3,0.0,10.7,,,,ee320c8
+correlation-04,correlation (1.3),19.8,,10.7,,,,eb0a48b

@@ -29,6 +29,21 @@ ring_stop_1.2,setup_slack_ns,0.021969
 ring_stop_1.2,synth_cells,26737
 ring_stop_1.2,timed_endpoints,22966
 ring_stop_1.2,wire_length_um,213008
+ring_stop_1.3,bench_cresps_per_kcycle,2000
+ring_stop_1.3,bench_snoops_per_kcycle,2000
+ring_stop_1.3,bench_uncontended_latency_cycles,28
+ring_stop_1.3,cell_area_um2,4599.64
+ring_stop_1.3,core_area_um2,6552.25
+ring_stop_1.3,die_area_um2,6929
+ring_stop_1.3,excepted_endpoints,0
+ring_stop_1.3,exceptions,4
+ring_stop_1.3,hold_slack_ns,0.010707
+ring_stop_1.3,period_ns,1
+ring_stop_1.3,power_mw,10.0007
+ring_stop_1.3,setup_slack_ns,0.019764
+ring_stop_1.3,synth_cells,26932
+ring_stop_1.3,timed_endpoints,23166
+ring_stop_1.3,wire_length_um,216736
 snoop_ring,bench_cresps_per_kcycle,2000
 snoop_ring,bench_snoops_per_kcycle,2000
 snoop_ring,bench_uncontended_latency_cycles,28
@@ -61,6 +76,22 @@ snoop_ring_1.2,setup_slack_ns,0.033795
 snoop_ring_1.2,synth_cells,12732
 snoop_ring_1.2,timed_endpoints,27149
 snoop_ring_1.2,wire_length_um,211434
+snoop_ring_1.3,bench_cresps_per_kcycle,2000
+snoop_ring_1.3,bench_snoops_per_kcycle,2000
+snoop_ring_1.3,bench_uncontended_latency_cycles,28
+snoop_ring_1.3,cell_area_um2,3129.23
+snoop_ring_1.3,core_area_um2,68948.8
+snoop_ring_1.3,die_area_um2,70321.9
+snoop_ring_1.3,excepted_endpoints,718
+snoop_ring_1.3,exceptions,14
+snoop_ring_1.3,hold_slack_ns,0.010886
+snoop_ring_1.3,max_delays_ns,11
+snoop_ring_1.3,period_ns,1
+snoop_ring_1.3,power_mw,88.3846
+snoop_ring_1.3,setup_slack_ns,0.059374
+snoop_ring_1.3,synth_cells,12879
+snoop_ring_1.3,timed_endpoints,27189
+snoop_ring_1.3,wire_length_um,212636
 snoop_ring_eco,bench_cresps_per_kcycle,2000
 snoop_ring_eco,bench_snoops_per_kcycle,2000
 snoop_ring_eco,bench_uncontended_latency_cycles,28
