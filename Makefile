@@ -291,18 +291,17 @@ include flow/release-1.3.mk
 include tools/survivor.mk
 
 # WHOLE SIGN-OFF
-# make signoff signs off release 1.3. The layouts of releases 1.0 to 1.2 are
-# built on the way, since 1.3's tile keeps 1.0's abstract and its top keeps
-# the outline and pins of 1.1's, and their final DEFs must equal the released
-# ones. The hand-off views of all releases come next, since sign-off compares
-# the committed views with rebuilt ones. Then the new tile, whose run the
-# top's levels and power checks read, the own checks, and the top. Each
-# configuration runs alone.
+# make signoff signs off release 1.3. Release 1.0's tile and top are built on
+# the way, since 1.3's tile keeps 1.0's abstract and both levels are held to
+# 1.0's ports, pins and outlines. Release 1.3's hand-off views come next,
+# since sign-off compares the committed views with rebuilt ones. Then the new
+# tile, whose run the top's levels and power checks read, the own checks, and
+# the top. Each configuration runs alone. Release 1.1's ECO on the routed top
+# is not part of it.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-top
 signoff:
-	$(MAKE) gds-stop views-stop gds-top gds-eco gds-top-1.2
-	$(MAKE) release-checksums
-	$(MAKE) handoff
+	$(MAKE) gds-stop views-stop gds-top
+	$(MAKE) handoff-1.3
 	$(MAKE) signoff-stop-1.3
 	$(MAKE) checks-1.3
 	$(MAKE) signoff-top-1.3

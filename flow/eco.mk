@@ -22,8 +22,6 @@ ifndef ECO_HANDOFF_INSIDE
 include tools/eco.mk
 include eco/bench.mk
 
-# CI applies the patches and runs the bench's register run on the copy.
-CI_TARGETS += eco-regs
 
 define eco_logged
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports

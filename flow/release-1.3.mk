@@ -95,6 +95,15 @@ stop-ring-1.3-refused: $(R13_SRC)/patched $(ECO_SRC)/patched
 
 CI_TARGETS += bench-1.3 stop-ring-1.3 bench-1.3-refused stop-ring-1.3-refused
 
+# EARLY SIGN-OFF
+# Constraints and taps of the placed tile, and the top's synthesized netlist,
+# against release 1.3's configurations.
+.PHONY: early-stop-1.3
+CI_TARGETS += early-stop-1.3 early-top-1.3
+early-stop-1.3: $(R13_SRC)/patched
+	$(STOP_1.3) place-stop
+	signoff run signoff/ring_stop_1.3.toml -j $(THREADS) --early $(STOP_1.3_DIR)/5_place.def --out $(STOP_1.3_DIR)/early
+
 # EQUIVALENCE OF THE PLACED TILE
 .PHONY: eqcheck-stop-1.3
 CI_TARGETS += eqcheck-stop-1.3

@@ -12,9 +12,10 @@ gds = "build/flow_top_1.3/final.gds"
 
 # FROZEN OUTLINE AND PINS
 # The top keeps the die, ports, pins and pin order of releases 1.0 to 1.2, so
-# that the chip's floorplan and bumps stay.
+# that the chip's floorplan and bumps stay. Release 1.1's ECO changed none of
+# them, so release 1.0's routed top is the start.
 [frozen]
-start = "build/flow_eco/final.def"
+start = "build/flow_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip is planned around the top's outline and pins, which every release keeps"
 
