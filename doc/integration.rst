@@ -733,29 +733,25 @@ committed in ``views/release-1.2``.
 Revision 1.3
 ------------
 
-Release 1.3 repairs two faults that show at the block's ports, in one change
-that was laid out once. Both levels were laid out again from the patched RTL:
-the tile with release 1.2's settings, as a drop-in with release 1.0's
-abstract, and the top with its own settings and the new tile's views.
+Release 1.3 changes the configuration transfer and the outstanding count of
+release 1.2, in one change that was laid out once. Both levels were laid out
+again from the patched RTL: the tile with release 1.2's settings, as a
+drop-in with release 1.0's abstract, and the top with its own settings and
+the new tile's views.
 
-- **Configuration over ``presetn``.** After ``presetn`` alone, the next write
-  of any register transferred every configuration register from the APB
-  block, which ``presetn`` had reset, so stops taken out of snooping got
-  snoops again, a ring switched off by ``PWR_CTRL`` powered up, and
-  ``DRAIN_LIMIT`` and ``SETTLE_COUNT`` fell back to their reset values. Each
-  transfer now carries a mask of the registers written since the last one,
-  all set for the reload after ``rst_n``, and the ``clk`` side loads only
-  those shadows (the specification, Resets; the interface note, Resets).
-- **Full rate under staggered starts.** A stop counted a request against
-  ``N_OUT`` until its outcome was sent as well as its combined response
-  delivered. Under full load an outcome can wait several cycles for a side
-  band, so a stop could be at its limit as its home slot passed, and that
-  slot went round the ring empty. Some start orders settled at 1,959 to
-  1,998 snoops per 1,000 cycles. A request now counts against ``N_OUT`` until
-  its combined response is delivered, which bounds the table and the
-  combined-response queue as before, and the requests whose outcome has not
-  been sent are counted apart, up to ``N_OUT`` + 2, with two more places in
-  the outcome queue (the specification, Request rail).
+- **Configuration over ``presetn``.** Each transfer carries a mask of the
+  registers written since the last one, all set for the reload after
+  ``rst_n``, and the ``clk`` side loads only those shadows. ``presetn`` alone
+  followed by a write of another register therefore leaves ``SNOOP_EN``,
+  ``PWR_CTRL``, ``DRAIN_LIMIT`` and ``SETTLE_COUNT`` in the ring as they were
+  (the specification, Resets; the interface note, Resets).
+- **Outstanding count.** A request counts against ``N_OUT`` until its
+  combined response is delivered, which bounds the table and the
+  combined-response queue, and the requests whose outcome has not been sent
+  are counted apart, up to ``N_OUT`` + 2, with ``N_OUT`` + 2 places in the
+  outcome queue (the specification, Request rail). The ring keeps two
+  snoops and two combined responses per cycle with staggered starts and with
+  agents that free their response buffers up to 2 cycles late.
 
 What changes for the chip team:
 
@@ -770,7 +766,8 @@ What changes for the chip team:
 
 What does not change: ports, pins and their order at both levels, the
 outlines, the tile's abstract (byte for byte release 1.0's, checked by
-``make gds-top-1.3``), the UPF, the register map, the uncontended latency of
+``make gds-top-1.3``), the top's abstract (byte for byte release 1.1's in
+``build/handoff_1.1`` and ``build/handoff_1.3``), the UPF, the register map, the uncontended latency of
 28 cycles and the spare cells of release 1.2. The top's frozen check found
 its ports, pins, pin order and outline unchanged against release 1.1's top
 (repair-signoff-04).
