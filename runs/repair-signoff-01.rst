@@ -20,6 +20,11 @@ queue's two new places in reset, which no run reached::
 
     note: survivor 105 (control): rtl/stop_queue.v:47: g_rail[0].u_rail.u_insert.u_outcome_queue.rst stuck at 1 as the condition of 'store[i] <= {WIDTH{1'b0}};'
 
+The top's first whole run passed with release 1.1's routed top as its frozen
+start. Once release 1.3's sign-off stopped building release 1.1's ECO, the
+start became release 1.0's routed top, whose ports, pins, pin order and
+outline the ECO had kept, and the top's run was made again (62c1cd3).
+
 The run ``outcome_queue`` was then made to fill all eight places
 (a6ef878), and it fails on a scratch copy of the RTL that never stores in
 places 7 and 8. The whole run again (repair-signoff-03) passed with that

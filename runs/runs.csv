@@ -90,6 +90,6 @@ repair-bench-01,bench (refused on release 1.2 and start-order sweeps),,,,,,,eb0a
 repair-signoff-01,signoff --record (fail: eight-tile bench in the mutant check),19.8,0.0,10.7,0,0,4599.6,ee320c8
 repair-signoff-02,signoff --record (survivor in the outcome queue),19.8,0.0,10.7,0,0,4599.6,ee320c8
 repair-signoff-03,signoff --record,19.8,0.0,10.7,0,0,4599.6,eb0a48b
-repair-signoff-04,signoff --record,59.4,0.0,10.9,0,0,3129.2,eb0a48b
+repair-signoff-04,signoff --record,59.4,0.0,10.9,0,0,3129.2,62c1cd3
 checks-1.3,own checks,34.3,0.0,10.7,,,,ee320c8
 correlation-04,correlation (1.3),19.8,,10.7,,,,eb0a48b
