@@ -272,8 +272,8 @@ bad case against the released RTL         differs, ``presp_out_data``   2.5 s
 
 The own checks of release 1.3 ran on its routed top and tile
 (``runs/checks-1.3.txt``, run checks-1.3) and all passed, every bad case
-refused. The supply cycle watched 3,128 always-on cells (3,120 flops and 8
-clock gates, 3,136 bits) for 3,330 cycles with no unknown. Flat timing gives
+refused. The supply cycle watched 3,138 always-on cells (3,130 flops and 8
+clock gates, 3,146 bits) for 3,330 cycles with no unknown. Flat timing gives
 +34.3 ps of setup at SS and +10.7 ps of hold at FF in func, the stop fills
 62.28% of its core at sizing, and its SLVT share is 17.5%.
 

@@ -803,7 +803,9 @@ Release 1.3's final DEF checksums are
 c0751e1f82ea886fbc1710112281e1574364c4767ebe165bc5cd7c84c254ce16 (tile) and
 abbb5fb3ca56a071a364c4877f76c47452fe0e1fcea05a2518a4dbb3c6b3eac9 (top).
 ``make handoff`` builds ``build/handoff_1.3``, whose text views are committed
-in ``views/release-1.3``.
+in ``views/release-1.3``. ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone rebuilt both layouts bit for bit and passed both levels under the
+release bars (release-1.3-01).
 
 Open items and known weaknesses
 -------------------------------
@@ -833,13 +835,17 @@ Open items and known weaknesses
   input (stop-signoff-06), +10.1 ps in the top (top-signoff-06) and +10.1 ps
   in flat timing (checks-final). With release 1.2's tile they are +10.6 ps
   in the tile (power-signoff-02), +1.4 ps in the top on its scan inputs into
-  the stops (top12-signoff-01) and +7.9 ps in flat timing (checks-1.2).
+  the stops (top12-signoff-01) and +7.9 ps in flat timing (checks-1.2). In
+  release 1.3 they are +10.7 ps in the tile, +10.9 ps in the top and +10.7 ps
+  in flat timing (repair-signoff-03, repair-signoff-04, checks-1.3).
 - The tile's netlist is not fully proven equal to the RTL. 2,008 of its
   16,342 compare points rest on 20,000 random cycles (stop-signoff-06).
 - The top's static drop is an estimate, because each stop draws the power
   that the tile's own run measured (top-signoff-06).
-- DRC was judged on every one of the tile's 72 windows (drc-windows-01), and
-  on 730 of the top's 750 on the final layout (drc-windows-03). Markers in
+- DRC was judged on every one of the tile's 72 windows (drc-windows-01, and
+  drc-windows-06 for release 1.3's tile), and on 730 of the top's 750 on
+  release 1.0's layout (drc-windows-03), but only on the default draw of 150
+  on release 1.3's top (repair-signoff-04). Markers in
   rules that stock blocks break too are not judged.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins without extracting devices (stop-signoff-06, top-signoff-06),

@@ -93,3 +93,5 @@ repair-signoff-03,signoff --record,19.8,0.0,10.7,0,0,4599.6,eb0a48b
 repair-signoff-04,signoff --record,59.4,0.0,10.9,0,0,3129.2,62c1cd3
 checks-1.3,own checks,34.3,0.0,10.7,,,,ee320c8
 correlation-04,correlation (1.3),19.8,,10.7,,,,eb0a48b
+drc-windows-06,drc (tile draws),,,,,0,,584a07f
+release-1.3-01,make signoff --release,19.8,0.0,10.7,0,0,4599.6,6faa441
