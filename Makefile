@@ -288,23 +288,25 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/release-1.2.mk
 include flow/release-1.3.mk
+include flow/release-1.4.mk
 include tools/survivor.mk
 
 # WHOLE SIGN-OFF
-# make signoff signs off release 1.3. Release 1.0's tile and top are built on
-# the way, since 1.3's tile keeps 1.0's abstract and both levels are held to
-# 1.0's ports, pins and outlines. Release 1.3's hand-off views come next,
-# since sign-off compares the committed views with rebuilt ones. Then the new
-# tile, whose run the top's levels and power checks read, the own checks, and
-# the top. Each configuration runs alone. Release 1.1's ECO on the routed top
-# is not part of it.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-top
+# make signoff signs off release 1.4: release 1.3's tile, which it keeps, and
+# the new top. Release 1.0's tile and top are built on the way, since 1.3's
+# tile keeps 1.0's abstract and both levels are held to 1.0's ports, pins and
+# outlines. Release 1.4's hand-off views come next, since sign-off compares
+# the committed views with rebuilt ones. Then the tile, whose run the top's
+# levels and power checks read, the own checks, and the top. Each
+# configuration runs alone. Release 1.1's ECO on the routed top is not part
+# of it.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-top
 signoff:
 	$(MAKE) gds-stop views-stop gds-top
-	$(MAKE) handoff-1.3
+	$(MAKE) handoff-1.4
 	$(MAKE) signoff-stop-1.3
-	$(MAKE) checks-1.3
-	$(MAKE) signoff-top-1.3
+	$(MAKE) checks-1.4
+	$(MAKE) signoff-top-1.4
 
 # The sign-offs of the earlier releases, as they were released.
 signoff-1.0:
@@ -325,6 +327,13 @@ signoff-1.2:
 	$(MAKE) signoff-stop-1.2
 	$(MAKE) checks-1.2
 	$(MAKE) signoff-top-1.2
+
+signoff-1.3:
+	$(MAKE) gds-stop views-stop gds-top
+	$(MAKE) handoff-1.3
+	$(MAKE) signoff-stop-1.3
+	$(MAKE) checks-1.3
+	$(MAKE) signoff-top-1.3
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-signoff

@@ -93,13 +93,15 @@ stop-ring-1.3-refused: $(R13_SRC)/patched $(ECO_SRC)/patched
 	    STOP_RING_BUILD=$(abspath $(R13_DIR))/stop_ring_released_rtl > $(R13_DIR)/refused/stop_ring.txt 2>&1
 	$(call r13_refused,stop_ring_released_rtl,$(R13_RING_RUNS))
 
-CI_TARGETS += bench-1.3 stop-ring-1.3 bench-1.3-refused stop-ring-1.3-refused
+# Release 1.4 keeps the tile, so its ring runs and both refusals stay in CI.
+# The top's bench runs there on release 1.4's copy (bench-1.4).
+CI_TARGETS += stop-ring-1.3 bench-1.3-refused stop-ring-1.3-refused
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed tile, and the top's synthesized netlist,
 # against release 1.3's configurations.
 .PHONY: early-stop-1.3
-CI_TARGETS += early-stop-1.3 early-top-1.3
+CI_TARGETS += early-stop-1.3
 early-stop-1.3: $(R13_SRC)/patched
 	$(STOP_1.3) place-stop
 	signoff run signoff/ring_stop_1.3.toml -j $(THREADS) --early $(STOP_1.3_DIR)/5_place.def --out $(STOP_1.3_DIR)/early
