@@ -740,8 +740,11 @@ drop-in with release 1.0's abstract, and the top with its own settings and
 the new tile's views.
 
 - **Configuration over ``presetn``.** Each transfer carries a mask of the
-  registers written since the last one, all set for the reload after
-  ``rst_n``, and the ``clk`` side loads only those shadows. ``presetn`` alone
+  registers written since the last one, and the ``clk`` side loads only those
+  shadows. A transfer launched while ``pclk`` sees the reload that ``rst_n``
+  asks for carries a mask with every bit set, and the reload ends only with
+  the capture of such a transfer, so that a write whose transfer crosses the
+  reset no longer ends it (Revision 1.4). ``presetn`` alone
   followed by a write of another register therefore leaves ``SNOOP_EN``,
   ``PWR_CTRL``, ``DRAIN_LIMIT`` and ``SETTLE_COUNT`` in the ring as they were
   (the specification, Resets; the interface note, Resets).

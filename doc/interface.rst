@@ -332,7 +332,9 @@ Reset            What it does alone
                  ``MCHK_STATUS`` and the counters cleared. After release the
                  shadow registers reload from the APB block, and the sequencer
                  waits for ``pwr_ring_good`` low, powers the ring up and raises
-                 ``agt_ready``. Requests outstanding are cancelled.
+                 ``agt_ready``. Requests outstanding are cancelled. An APB
+                 write may run at any moment around ``rst_n``: after the
+                 power-up every shadow holds its register's value.
 ``presetn``      resets the APB registers to their reset values. The shadows,
                  ``MCHK_STATUS``, the counters and the running ring are not
                  touched, and the next write transfers only its own register. A

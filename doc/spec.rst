@@ -482,6 +482,12 @@ and counters that APB reads (the interface note, section APB).
 - Configuration crosses to ``clk`` by a handshake into shadow registers,
   which drive the stops' ``cfg_*`` inputs. Each write transfers only the
   register written and takes effect within 12 ``pclk`` cycles.
+- After ``rst_n`` the ``clk`` side asks for a reload, and while it asks, every
+  transfer loads every shadow. It asks until it has captured such a transfer:
+  one that was launched before the request reached ``pclk``, or was in flight
+  across the reset, loads only the registers written since the transfer
+  before it, and a full transfer follows before the sequencer may power the
+  ring up.
 - Status and counters are kept in the ``clk`` domain. A snapshot, renewed
   continuously by a second handshake, is what APB reads, so a read may lag by
   up to 12 ``pclk`` cycles. A write of 1 to ``MCHK_STATUS`` crosses the same
@@ -565,7 +571,8 @@ their own synchronizers. All other registers have a synchronous reset.
   the off phase, so it must see good low before it raises the request.
   Requests outstanding are cancelled. The shadows reload from the APB block
   before ``agt_ready`` rises, and the ring comes up unless ``PWR_CTRL`` asks
-  for it off.
+  for it off. Every shadow then holds its APB register's value, also when a
+  write's transfer crosses the reset.
 - ``presetn`` alone resets the APB registers and the snapshot. A read before
   the next snapshot returns the reset value. The shadows, counters and the
   running ring are not touched, and the next write transfers only its own
