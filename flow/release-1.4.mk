@@ -2,14 +2,16 @@
 # Release 1.3's patches and then those of eco/release-1.4 go on a copy of rtl/
 # and tb/. The change is in the top's RTL only, so release 1.3's tile stands
 # as built, and the top is laid out again from the patched RTL with that
-# tile's views.
+# tile's views. Setup repair from the tree on takes out no buffer, since a
+# first layout lost the buffer of one agent input that way.
 R14_DIR = build/release-1.4
 R14_SRC = $(R14_DIR)/src
 R14_PATCHES = $(R13_PATCHES) $(sort $(wildcard eco/release-1.4/*.patch))
 R14_TOP_RTL = $(patsubst rtl/%,$(R14_SRC)/rtl/%,$(TOP_RTL))
 TOP_1.4_DIR = build/flow_top_1.4
 TOP_1.4 = $(MAKE) --no-print-directory TOP_BUILD=$(TOP_1.4_DIR) TOP_RTL="$(R14_TOP_RTL)" \
-    STOP_VIEWS=$(STOP_1.3_VIEWS) STOP_GDS=$(STOP_1.3_DIR)/final.gds TOP_SIGNOFF=signoff/snoop_ring_1.4.toml
+    STOP_VIEWS=$(STOP_1.3_VIEWS) STOP_GDS=$(STOP_1.3_DIR)/final.gds TOP_SIGNOFF=signoff/snoop_ring_1.4.toml \
+    TOP_SETUP_REPAIR_FLAGS=-skip_buffer_removal
 
 ifndef ECO_HANDOFF_INSIDE
 

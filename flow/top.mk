@@ -43,6 +43,12 @@ TOP_ENV = THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(TOP_
 	REPORT_DIR=$(TOP_BUILD)/reports
 TOP_TREE_ENV = FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)"
 
+# Flags for setup repair from the tree on. Release 1.4 gives
+# -skip_buffer_removal, which keeps every port's buffer; the earlier releases
+# give none, as they were built.
+TOP_SETUP_REPAIR_FLAGS ?=
+TOP_SETUP_REPAIR_ENV = SETUP_REPAIR_FLAGS="$(TOP_SETUP_REPAIR_FLAGS)"
+
 TOP_NETLIST = $(TOP_BUILD)/synth/$(TOP_DESIGN).v
 TOP_FLOORPLAN = $(TOP_BUILD)/2_floorplan.odb
 TOP_SCAN = $(TOP_BUILD)/4_scan.odb
@@ -117,10 +123,11 @@ $(TOP_PLACED): $(TOP_BUILD)/place.stamp
 cts-top: $(TOP_CTS)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_PLACED) $(TOP_SDC) $(STOP_LIB_SLOW) $(STOP_LIB_FAST) $(addprefix $(TOP_FLOW)/,open.tcl cts.tcl) FORCE
-	$(call stamp,$(TOP_FAST_LIB_FILES) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_SETTINGS))
+	$(call stamp,$(TOP_FAST_LIB_FILES) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_SETUP_REPAIR_FLAGS))
 
 $(TOP_CTS): $(TOP_BUILD)/cts.stamp
 	$(call top_logged,6_cts,env $(TOP_ENV) $(TOP_TREE_ENV) $(TOP_PLACE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_SETTINGS) \
+	    $(TOP_SETUP_REPAIR_ENV) \
 	    INPUT_DB=$(TOP_PLACED) OUTPUT_DB=$@ $(PNR_RUN) $(TOP_FLOW)/cts.tcl)
 	@cat $(TOP_BUILD)/reports/cts_skew.rpt $(TOP_BUILD)/reports/cts_corners.rpt
 
@@ -128,10 +135,11 @@ $(TOP_CTS): $(TOP_BUILD)/cts.stamp
 grt-top: $(TOP_GRT)
 
 $(TOP_BUILD)/grt.stamp: $(TOP_CTS) $(TOP_SDC) $(STOP_LIB_SLOW) $(STOP_LIB_FAST) $(addprefix $(TOP_FLOW)/,open.tcl grt.tcl) FORCE
-	$(call stamp,$(TOP_PLACE_SETTINGS) $(TOP_GRT_SETTINGS) $(TOP_REPAIR_SETTINGS))
+	$(call stamp,$(TOP_PLACE_SETTINGS) $(TOP_GRT_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_SETUP_REPAIR_FLAGS))
 
 $(TOP_GRT): $(TOP_BUILD)/grt.stamp
 	$(call top_logged,7_grt,env $(TOP_ENV) $(TOP_TREE_ENV) $(TOP_PLACE_SETTINGS) $(TOP_GRT_SETTINGS) $(TOP_REPAIR_SETTINGS) \
+	    $(TOP_SETUP_REPAIR_ENV) \
 	    INPUT_DB=$(TOP_CTS) OUTPUT_DB=$@ $(PNR_RUN) $(TOP_FLOW)/grt.tcl)
 	@cat $(TOP_BUILD)/reports/grt_corners.rpt
 

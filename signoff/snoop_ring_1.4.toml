@@ -4,7 +4,8 @@ patience = 3                       # eight stops' RTL in every simulation and pr
 
 # The top of release 1.4, laid out again from the repaired RTL over release
 # 1.3's tile, which is not changed. Everything from the modes on is as in
-# release 1.3's configuration, with the reload run among the extra benches.
+# release 1.3's configuration, with the reload run among the extra benches
+# and the reload request among the qualified crossings' ends.
 [files]
 synth = "build/flow_top_1.4/synth/snoop_ring.v"
 def = "build/flow_top_1.4/final.def"
@@ -193,8 +194,8 @@ reason = "request and acknowledge of the configuration and snapshot handshakes, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.launch_pwr_off", "u_apb_regs.launch_snoop_en", "u_apb_regs.launch_drain_limit", "u_apb_regs.launch_settle_count", "u_apb_regs.launch_err_inj", "u_apb_regs.launch_inj_go", "u_apb_regs.launch_mchk_clear", "u_apb_regs.launch_load"]
-to = ["u_cfg_shadow.pwr_off", "u_cfg_shadow.snoop_en", "u_cfg_shadow.drain_limit", "u_cfg_shadow.settle_count", "u_cfg_shadow.inj_rail", "u_cfg_shadow.inj_presp", "u_cfg_shadow.inj_bit_a", "u_cfg_shadow.inj_en_a", "u_cfg_shadow.inj_bit_b", "u_cfg_shadow.inj_en_b", "u_cfg_shadow.inj_ctl", "u_cfg_shadow.inj_arm", "u_cfg_shadow.mchk_clear"]
-reason = "the launch registers hold still while cfg_req is high; the shadows load only on the synchronized request, before cfg_ack returns"
+to = ["u_cfg_shadow.pwr_off", "u_cfg_shadow.snoop_en", "u_cfg_shadow.drain_limit", "u_cfg_shadow.settle_count", "u_cfg_shadow.inj_rail", "u_cfg_shadow.inj_presp", "u_cfg_shadow.inj_bit_a", "u_cfg_shadow.inj_en_a", "u_cfg_shadow.inj_bit_b", "u_cfg_shadow.inj_en_b", "u_cfg_shadow.inj_ctl", "u_cfg_shadow.inj_arm", "u_cfg_shadow.mchk_clear", "u_cfg_shadow.need_load"]
+reason = "the launch registers hold still while cfg_req is high; the shadows load, and the reload request clears on a mask with every bit set, only on the synchronized request, before cfg_ack returns"
 
 [[crossing]]
 scheme = "qualified"

@@ -93,9 +93,10 @@ read_constraints
 # input needs some 40 ps of hold padding at FF, because its budget counts from
 # the mean register arrival with no delay at all. The kit's hold buffers,
 # barred elsewhere as weak cells, are let in for this alone, and the buffer
-# allowance is raised.
+# allowance is raised. SETUP_REPAIR_FLAGS may keep setup repair from taking
+# out buffers, so that every port keeps its own.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_FLAGS)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set ::env(SIGNOFF_MODE) shift

@@ -16,9 +16,10 @@ read_constraints
 report_corners $::env(REPORT_DIR)/grt_before_repair.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# SETUP_REPAIR_FLAGS as in the clock tree stage.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_FLAGS)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set ::env(SIGNOFF_MODE) shift
@@ -30,7 +31,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 # func hold.
 set ::env(SIGNOFF_MODE) func
 read_constraints
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_FLAGS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
