@@ -3,7 +3,10 @@
 # and tb/. The change is in the top's RTL only, so release 1.3's tile stands
 # as built, and the top is laid out again from the patched RTL with that
 # tile's views. Setup repair from the tree on takes out no buffer, since a
-# first layout lost the buffer of one agent input that way.
+# first layout lost the buffer of one agent input that way, and the ECO on
+# the routed top gives each driver of a pin slower than 300 ps at SS its LVT
+# twin, since a second layout left a scan-enable net 1.4 ps over the limit
+# of 320 ps in sign-off.
 R14_DIR = build/release-1.4
 R14_SRC = $(R14_DIR)/src
 R14_PATCHES = $(R13_PATCHES) $(sort $(wildcard eco/release-1.4/*.patch))
@@ -11,7 +14,7 @@ R14_TOP_RTL = $(patsubst rtl/%,$(R14_SRC)/rtl/%,$(TOP_RTL))
 TOP_1.4_DIR = build/flow_top_1.4
 TOP_1.4 = $(MAKE) --no-print-directory TOP_BUILD=$(TOP_1.4_DIR) TOP_RTL="$(R14_TOP_RTL)" \
     STOP_VIEWS=$(STOP_1.3_VIEWS) STOP_GDS=$(STOP_1.3_DIR)/final.gds TOP_SIGNOFF=signoff/snoop_ring_1.4.toml \
-    TOP_SETUP_REPAIR_FLAGS=-skip_buffer_removal
+    TOP_SETUP_REPAIR_FLAGS=-skip_buffer_removal TOP_SLEW_TWIN_PS=300
 
 ifndef ECO_HANDOFF_INSIDE
 

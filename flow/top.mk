@@ -49,6 +49,10 @@ TOP_TREE_ENV = FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)"
 TOP_SETUP_REPAIR_FLAGS ?=
 TOP_SETUP_REPAIR_ENV = SETUP_REPAIR_FLAGS="$(TOP_SETUP_REPAIR_FLAGS)"
 
+# Slew in ps above which the ECO on the routed top gives a driver its LVT
+# twin. Release 1.4 sets it; the earlier releases were built without it.
+TOP_SLEW_TWIN_PS ?=
+
 TOP_NETLIST = $(TOP_BUILD)/synth/$(TOP_DESIGN).v
 TOP_FLOORPLAN = $(TOP_BUILD)/2_floorplan.odb
 TOP_SCAN = $(TOP_BUILD)/4_scan.odb
@@ -158,11 +162,12 @@ $(TOP_ROUTED): $(TOP_BUILD)/route.stamp
 # Hold cells behind the clamps take faster twins of the same outline.
 eco-top: $(TOP_ECO)
 
-$(TOP_BUILD)/eco.stamp: $(TOP_ROUTED) $(addprefix $(TOP_FLOW)/,open.tcl eco.tcl) FORCE
-	$(call stamp,eco)
+$(TOP_BUILD)/eco.stamp: $(TOP_ROUTED) $(addprefix $(TOP_FLOW)/,open.tcl eco.tcl) flow/extract.tcl FORCE
+	$(call stamp,eco $(TOP_SLEW_TWIN_PS))
 
 $(TOP_ECO): $(TOP_BUILD)/eco.stamp
-	$(call top_logged,8_eco,env $(TOP_ENV) INPUT_DB=$(TOP_ROUTED) OUTPUT_DB=$@ $(PNR_RUN) $(TOP_FLOW)/eco.tcl)
+	$(call top_logged,8_eco,env $(TOP_ENV) SLEW_TWIN_PS=$(TOP_SLEW_TWIN_PS) INPUT_DB=$(TOP_ROUTED) OUTPUT_DB=$@ \
+	    $(PNR_RUN) $(TOP_FLOW)/eco.tcl)
 	@grep -h 'LVT twin' $(TOP_BUILD)/logs/8_eco.log
 
 # FINAL VIEWS AND REPORTS
