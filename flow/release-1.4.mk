@@ -12,9 +12,10 @@ R14_SRC = $(R14_DIR)/src
 R14_PATCHES = $(R13_PATCHES) $(sort $(wildcard eco/release-1.4/*.patch))
 R14_TOP_RTL = $(patsubst rtl/%,$(R14_SRC)/rtl/%,$(TOP_RTL))
 TOP_1.4_DIR = build/flow_top_1.4
+TOP_1.4_SETTINGS = TOP_SETUP_REPAIR_FLAGS=-skip_buffer_removal TOP_SLEW_TWIN_PS=300
 TOP_1.4 = $(MAKE) --no-print-directory TOP_BUILD=$(TOP_1.4_DIR) TOP_RTL="$(R14_TOP_RTL)" \
     STOP_VIEWS=$(STOP_1.3_VIEWS) STOP_GDS=$(STOP_1.3_DIR)/final.gds TOP_SIGNOFF=signoff/snoop_ring_1.4.toml \
-    TOP_SETUP_REPAIR_FLAGS=-skip_buffer_removal TOP_SLEW_TWIN_PS=300
+    $(TOP_1.4_SETTINGS)
 
 ifndef ECO_HANDOFF_INSIDE
 
@@ -120,7 +121,7 @@ VIEWS_1.4 = $(addprefix views/release-1.4/,$(HANDOFF_STOP_LIBS) $(HANDOFF_STOP_S
 .PHONY: handoff-1.4 views-1.4
 handoff-1.4: gds-top-1.4
 	$(STOP_1.3) --no-print-directory handoff ECO_HANDOFF_INSIDE=1 TOP_BUILD=$(TOP_1.4_DIR) \
-	    TOP_RTL="$(R14_TOP_RTL)" STOP_VIEWS=$(STOP_1.3_VIEWS) STOP_GDS=$(STOP_1.3_DIR)/final.gds \
+	    TOP_RTL="$(R14_TOP_RTL)" STOP_VIEWS=$(STOP_1.3_VIEWS) STOP_GDS=$(STOP_1.3_DIR)/final.gds $(TOP_1.4_SETTINGS) \
 	    HANDOFF_DIR=$(HANDOFF_1.4_DIR) HANDOFF_WORK=build/handoff_1.4_work \
 	    HANDOFF_RUN=$(subst handoff-,handoff-1.4-,$(HANDOFF_RUN))
 
