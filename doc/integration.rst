@@ -810,6 +810,68 @@ in ``views/release-1.3``. ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 clone rebuilt both layouts bit for bit and passed both levels under the
 release bars (release-1.3-01).
 
+Revision 1.4
+------------
+
+Release 1.4 changes the end of the reload that ``rst_n`` asks for. The
+change is in the top's RTL only: release 1.3's tile stands as released, and
+the top was laid out again from the patched RTL over it.
+
+- **Reload after ``rst_n``.** The ``clk`` side asks for the reload until it
+  captures a transfer whose mask has every bit set, and the sequencer powers
+  the ring up only after that. A write whose transfer was launched before the
+  request reached ``pclk``, or was in flight across the reset, now loads its
+  own shadow and is followed by a full transfer, where in release 1.3 it
+  ended the reload and left every other shadow at its reset value (the
+  specification, APB block and crossings and Resets; the interface note,
+  Resets). Software may write any register at any moment around ``rst_n``:
+  after the power-up ``SNOOP_EN``, ``PWR_CTRL``, ``DRAIN_LIMIT`` and
+  ``SETTLE_COUNT`` hold their APB values in the ring.
+- **Layout.** Setup repair from the tree on takes out no buffer, so that
+  every port keeps its own, and the ECO on the routed top gives the four
+  scan-enable buffers that drove pins slower than 300 ps at SS their LVT
+  twins of the same outline.
+
+What changes for the chip team:
+
+- The top's netlists, SPEF, GDS and constraints (``views/release-1.4``). The
+  constraints carry the new netlist's reference pins and output budgets that
+  follow the new tree's register arrival.
+- The reload after ``rst_n`` takes one more handshake, about six ``pclk``
+  cycles, when a write's transfer crosses the reset.
+
+What does not change: the tile and all of its views (byte for byte release
+1.3's), ports, pins and their order at both levels, the outlines, the
+abstracts of both levels (the top's byte for byte release 1.1's in
+``build/handoff_1.4``), the UPF, the register map and the uncontended latency
+of 28 cycles. The top's frozen check found its ports, pins, pin order and
+outline unchanged against release 1.1's top (reload-signoff-04).
+
+================================ ======================== ========================
+Figure                           Release 1.3              Release 1.4
+================================ ======================== ========================
+top power at TT, workload        88.4 mW                  88.3 mW
+setup at SS, ``func``, top       +59.4 ps                 +60.9 ps
+setup at SS, ``shift``, top      +525.9 ps                +601.1 ps
+hold at FF, top                  +10.9 ps                 +12.3 ps
+flat setup at SS / hold at FF    +34.3 / +10.7 ps         +38.9 / +10.7 ps
+top cells after synthesis /      12,879 / 27,435          12,772 / 28,555
+routed
+top cell area                    3,129.2 um2              3,187.1 um2
+static drop on VDD, top          0.77%                    0.74%
+static drop on VDD_RING, top     1.42%                    1.42%
+================================ ======================== ========================
+
+The release 1.3 figures are repair-signoff-04 and checks-1.3; the release
+1.4 figures are reload-signoff-04 and checks-1.4. The tile's figures are
+release 1.3's (reload-signoff-01). The new top has 9,135 hold cells against
+release 1.3's 7,336, and 598 fewer buffers.
+
+Release 1.4's final DEF checksum of the top is
+d56bb4f7cc2753d1a8e0e15136b520d1de17e7891fe5e3b97b916a42505fc27e; the tile's
+is release 1.3's. ``make handoff`` builds ``build/handoff_1.4``, whose text
+views are committed in ``views/release-1.4``.
+
 Open items and known weaknesses
 -------------------------------
 

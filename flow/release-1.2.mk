@@ -66,11 +66,11 @@ $(TOP_1.2_GDS): $(ECO_FINAL_DEF) $(STOP_1.2_DIR)/final.gds $(STOP_1.2_VIEWS)/rin
 	@tail -n 3 $(@D)/logs/gds.log
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 to 1.3 must come out as released, and
+# The final DEFs of releases 1.0 to 1.4 must come out as released, and
 # release 1.2's top must be release 1.1's. A list with one wrong checksum must
 # be refused.
 .PHONY: release-checksums
-release-checksums: $(STOP_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_FINAL_DEF) gds-top-1.2 gds-top-1.3
+release-checksums: $(STOP_FINAL_DEF) $(TOP_FINAL_DEF) $(ECO_FINAL_DEF) gds-top-1.2 gds-top-1.3 gds-top-1.4
 	$(STOP_1.2) route-stop
 	sha256sum --check flow/release-checksums.txt
 	$(call refused,release_checksum_wrong,sha256sum --check tests/cases/release_checksum_wrong/checksums.txt)

@@ -69,11 +69,12 @@ stop-ring-1.3: $(R13_SRC)/patched
 # Release 1.2's RTL is release 1.1's patched copy. Every new run must fail on
 # it, each with the message that its case names, and each bench is built in a
 # folder of its own, since its make rule would not see the change of RTL.
-define r13_refused
+# $(call refused_runs,FOLDER,RUNS,EXPECTED) judges the logs in FOLDER against
+# the message that the file EXPECTED gives each run.
+define refused_runs
 	@failed=0; for run in $(2); do \
-	    log=$(abspath $(R13_DIR))/$(1)/$$run.log; \
-	    expected="$$(awk -v run=$$run '$$1 == run { $$1 = ""; print substr($$0, 2); exit }' \
-	        tests/cases/release_1.2_runs/expect.txt)"; \
+	    log=$(abspath $(1))/$$run.log; \
+	    expected="$$(awk -v run=$$run '$$1 == run { $$1 = ""; print substr($$0, 2); exit }' $(3))"; \
 	    if [ -z "$$expected" ]; then echo "$$run: no expected message"; failed=1; \
 	    elif ! grep -q "^BENCH FAIL" $$log || ! grep -q -F -- "$$expected" $$log; then \
 	        echo "$$run: not refused as expected"; tail -n 3 $$log; failed=1; \
@@ -85,13 +86,13 @@ bench-1.3-refused: $(R13_SRC)/patched $(ECO_SRC)/patched
 	@mkdir -p $(R13_DIR)/refused
 	-$(R13_BENCH) bench BENCH_RUNS="$(R13_NEW_RUNS)" BENCH_RTL="$(R13_RELEASED_TOP_RTL)" \
 	    TB_BUILD=$(abspath $(R13_DIR))/bench_released_rtl > $(R13_DIR)/refused/bench.txt 2>&1
-	$(call r13_refused,bench_released_rtl,$(R13_NEW_RUNS))
+	$(call refused_runs,$(R13_DIR)/bench_released_rtl,$(R13_NEW_RUNS),tests/cases/release_1.2_runs/expect.txt)
 
 stop-ring-1.3-refused: $(R13_SRC)/patched $(ECO_SRC)/patched
 	@mkdir -p $(R13_DIR)/refused
 	-$(R13_RING) stop-ring STOP_RING_RUNS="$(R13_RING_RUNS)" STOP_RING_RTL="$(R13_RELEASED_STOP_RTL)" \
 	    STOP_RING_BUILD=$(abspath $(R13_DIR))/stop_ring_released_rtl > $(R13_DIR)/refused/stop_ring.txt 2>&1
-	$(call r13_refused,stop_ring_released_rtl,$(R13_RING_RUNS))
+	$(call refused_runs,$(R13_DIR)/stop_ring_released_rtl,$(R13_RING_RUNS),tests/cases/release_1.2_runs/expect.txt)
 
 # Release 1.4 keeps the tile, so its ring runs and both refusals stay in CI.
 # The top's bench runs there on release 1.4's copy (bench-1.4).
@@ -140,20 +141,26 @@ signoff-top-1.3: gds-top-1.3
 
 # OWN CHECKS
 # Clamps, the supply cycle with its watch of the always-on flops, reset runs,
-# scan shift and flat timing on release 1.3's layouts.
-.PHONY: checks-1.3
-checks-1.3: gds-top-1.3
-	$(TOP_1.3) route-top
-	$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_1.3 CHECK_BENCH_DIR=$(R13_SRC)/tb \
-	    CHECK_TOP_NETLIST=$(TOP_1.3_DIR)/final.v CHECK_TOP_DEF=$(TOP_1.3_DIR)/final.def \
-	    CHECK_TOP_PLACED_DEF=$(TOP_1.3_DIR)/5_place.def CHECK_TOP_SPEF=$(TOP_1.3_DIR)/final.spef \
-	    CHECK_TOP_CHAINS=$(TOP_1.3_DIR)/reports/scan_chains.txt \
+# scan shift and flat timing on release 1.3's tile under a top.
+# $(call checks_on_1.3_tile,FOLDER,BENCH,TOP) runs them with the bench of
+# BENCH and the top laid out in TOP.
+define checks_on_1.3_tile
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(1) CHECK_BENCH_DIR=$(2) \
+	    CHECK_TOP_NETLIST=$(3)/final.v CHECK_TOP_DEF=$(3)/final.def \
+	    CHECK_TOP_PLACED_DEF=$(3)/5_place.def CHECK_TOP_SPEF=$(3)/final.spef \
+	    CHECK_TOP_CHAINS=$(3)/reports/scan_chains.txt \
 	    CHECK_STOP_NETLIST=$(STOP_1.3_DIR)/final.v CHECK_STOP_DEF=$(STOP_1.3_DIR)/final.def \
 	    CHECK_STOP_PLACED_DEF=$(STOP_1.3_DIR)/5_place.def CHECK_STOP_SPEF=$(STOP_1.3_DIR)/final.spef \
 	    CHECK_STOP_CHAINS=$(STOP_1.3_DIR)/reports/scan_chains.txt \
 	    CHECK_STOP_FLOORPLAN=$(STOP_1.3_DIR)/reports/floorplan.rpt \
 	    CHECK_STOP_LEF=$(STOP_1.3_VIEWS)/ring_stop.lef CHECK_STOP_SETTINGS=flow/ring_stop/release-1.2.mk \
 	    CHECK_STOP_RTL="$(R13_STOP_RTL)"
+endef
+
+.PHONY: checks-1.3
+checks-1.3: gds-top-1.3
+	$(TOP_1.3) route-top
+	$(call checks_on_1.3_tile,build/checks_1.3,$(R13_SRC)/tb,$(TOP_1.3_DIR))
 
 # FLOW AGAINST SIGN-OFF
 .PHONY: correlate-1.3

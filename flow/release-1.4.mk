@@ -63,15 +63,7 @@ bench-1.4-refused: $(R14_SRC)/patched $(R13_SRC)/patched
 	@mkdir -p $(R14_DIR)/refused
 	-$(R14_BENCH) bench BENCH_RUNS="$(R14_NEW_RUNS)" BENCH_RTL="$(R14_RELEASED_TOP_RTL)" \
 	    TB_BUILD=$(abspath $(R14_DIR))/bench_released_rtl > $(R14_DIR)/refused/bench.txt 2>&1
-	@failed=0; for run in $(R14_NEW_RUNS); do \
-	    log=$(abspath $(R14_DIR))/bench_released_rtl/$$run.log; \
-	    expected="$$(awk -v run=$$run '$$1 == run { $$1 = ""; print substr($$0, 2); exit }' \
-	        tests/cases/release_1.3_runs/expect.txt)"; \
-	    if [ -z "$$expected" ]; then echo "$$run: no expected message"; failed=1; \
-	    elif ! grep -q "^BENCH FAIL" $$log || ! grep -q -F -- "$$expected" $$log; then \
-	        echo "$$run: not refused as expected"; tail -n 3 $$log; failed=1; \
-	    else echo "$$run refused: $$(grep -m1 -F -- "$$expected" $$log)"; fi; done; \
-	exit $$failed
+	$(call refused_runs,$(R14_DIR)/bench_released_rtl,$(R14_NEW_RUNS),tests/cases/release_1.3_runs/expect.txt)
 
 CI_TARGETS += bench-1.4 bench-1.4-refused
 
@@ -94,16 +86,7 @@ signoff-top-1.4: gds-top-1.4
 .PHONY: checks-1.4
 checks-1.4: gds-top-1.4
 	$(TOP_1.4) route-top
-	$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_1.4 CHECK_BENCH_DIR=$(R14_SRC)/tb \
-	    CHECK_TOP_NETLIST=$(TOP_1.4_DIR)/final.v CHECK_TOP_DEF=$(TOP_1.4_DIR)/final.def \
-	    CHECK_TOP_PLACED_DEF=$(TOP_1.4_DIR)/5_place.def CHECK_TOP_SPEF=$(TOP_1.4_DIR)/final.spef \
-	    CHECK_TOP_CHAINS=$(TOP_1.4_DIR)/reports/scan_chains.txt \
-	    CHECK_STOP_NETLIST=$(STOP_1.3_DIR)/final.v CHECK_STOP_DEF=$(STOP_1.3_DIR)/final.def \
-	    CHECK_STOP_PLACED_DEF=$(STOP_1.3_DIR)/5_place.def CHECK_STOP_SPEF=$(STOP_1.3_DIR)/final.spef \
-	    CHECK_STOP_CHAINS=$(STOP_1.3_DIR)/reports/scan_chains.txt \
-	    CHECK_STOP_FLOORPLAN=$(STOP_1.3_DIR)/reports/floorplan.rpt \
-	    CHECK_STOP_LEF=$(STOP_1.3_VIEWS)/ring_stop.lef CHECK_STOP_SETTINGS=flow/ring_stop/release-1.2.mk \
-	    CHECK_STOP_RTL="$(R13_STOP_RTL)"
+	$(call checks_on_1.3_tile,build/checks_1.4,$(R14_SRC)/tb,$(TOP_1.4_DIR))
 
 # FLOW AGAINST SIGN-OFF
 .PHONY: correlate-1.4

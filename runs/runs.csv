@@ -95,3 +95,13 @@ checks-1.3,own checks,34.3,0.0,10.7,,,,ee320c8
 correlation-04,correlation (1.3),19.8,,10.7,,,,eb0a48b
 drc-windows-06,drc (tile draws),,,,,0,,584a07f
 release-1.3-01,make signoff --release,19.8,0.0,10.7,0,0,4599.6,6faa441
+reload-bench-01,bench (1.4),,,,,,,0a7576e
+reload-signoff-01,signoff (tile 1.3),19.8,0.0,10.7,0,0,4599.6,968a111
+reload-route-01,route,55.0,0.0,12.5,0,0,3089.2,0a7576e
+reload-signoff-02,signoff --record (fail),55.7,0.0,12.1,0,0,3089.2,430c862
+reload-route-02,route,57.1,0.0,12.3,0,0,3187.1,438158a
+reload-signoff-03,signoff --record (fail),60.9,0.0,12.3,0,0,3187.1,438158a
+reload-route-03,route (eco),57.1,0.0,12.3,0,0,3187.1,65b4b89
+reload-signoff-04,signoff --record,60.9,0.0,12.3,0,0,3187.1,d155f4a
+checks-1.4,own checks,38.9,0.0,10.7,,,,d155f4a
+correlation-05,correlation (1.4),57.1,,12.3,,,,d155f4a

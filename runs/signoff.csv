@@ -92,6 +92,22 @@ snoop_ring_1.3,setup_slack_ns,0.059374
 snoop_ring_1.3,synth_cells,12879
 snoop_ring_1.3,timed_endpoints,27189
 snoop_ring_1.3,wire_length_um,212636
+snoop_ring_1.4,bench_cresps_per_kcycle,2000
+snoop_ring_1.4,bench_snoops_per_kcycle,2000
+snoop_ring_1.4,bench_uncontended_latency_cycles,28
+snoop_ring_1.4,cell_area_um2,3187.13
+snoop_ring_1.4,core_area_um2,68948.8
+snoop_ring_1.4,die_area_um2,70321.9
+snoop_ring_1.4,excepted_endpoints,720
+snoop_ring_1.4,exceptions,14
+snoop_ring_1.4,hold_slack_ns,0.012308
+snoop_ring_1.4,max_delays_ns,11
+snoop_ring_1.4,period_ns,1
+snoop_ring_1.4,power_mw,88.287
+snoop_ring_1.4,setup_slack_ns,0.060895
+snoop_ring_1.4,synth_cells,12772
+snoop_ring_1.4,timed_endpoints,27189
+snoop_ring_1.4,wire_length_um,216765
 snoop_ring_eco,bench_cresps_per_kcycle,2000
 snoop_ring_eco,bench_snoops_per_kcycle,2000
 snoop_ring_eco,bench_uncontended_latency_cycles,28
