@@ -295,15 +295,17 @@ include tools/survivor.mk
 # make signoff signs off release 1.4: release 1.3's tile, which it keeps, and
 # the new top. Release 1.0's tile and top are built on the way, since 1.3's
 # tile keeps 1.0's abstract and both levels are held to 1.0's ports, pins and
-# outlines. Release 1.4's hand-off views come next, since sign-off compares
-# the committed views with rebuilt ones. Then the tile, whose run the top's
+# outlines. The hand-off views come next, since sign-off compares the
+# committed views with rebuilt ones: release 1.4's for the top, and release
+# 1.3's for the tile, whose configuration release 1.4 keeps, so that release
+# 1.3's top is laid out on the way too. Then the tile, whose run the top's
 # levels and power checks read, the own checks, and the top. Each
 # configuration runs alone. Release 1.1's ECO on the routed top is not part
 # of it.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-top
 signoff:
 	$(MAKE) gds-stop views-stop gds-top
-	$(MAKE) handoff-1.4
+	$(MAKE) handoff-1.3 handoff-1.4
 	$(MAKE) signoff-stop-1.3
 	$(MAKE) checks-1.4
 	$(MAKE) signoff-top-1.4
