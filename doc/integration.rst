@@ -870,7 +870,9 @@ release 1.3's 7,336, and 598 fewer buffers.
 Release 1.4's final DEF checksum of the top is
 d56bb4f7cc2753d1a8e0e15136b520d1de17e7891fe5e3b97b916a42505fc27e; the tile's
 is release 1.3's. ``make handoff`` builds ``build/handoff_1.4``, whose text
-views are committed in ``views/release-1.4``.
+views are committed in ``views/release-1.4``. ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone rebuilt every layout bit for bit
+and passed both levels under the release bars (release-1.4-02).
 
 Open items and known weaknesses
 -------------------------------

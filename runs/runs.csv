@@ -105,3 +105,5 @@ reload-route-03,route (eco),57.1,0.0,12.3,0,0,3187.1,65b4b89
 reload-signoff-04,signoff --record,60.9,0.0,12.3,0,0,3187.1,d155f4a
 checks-1.4,own checks,38.9,0.0,10.7,,,,d155f4a
 correlation-05,correlation (1.4),57.1,,12.3,,,,d155f4a
+release-1.4-01,make signoff --release (stopped at the tile),,,,,,,58a3a00
+release-1.4-02,make signoff --release,60.9,0.0,12.3,0,0,3187.1,87617cb
